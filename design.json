@@ -65,7 +65,9 @@
       "+test=limits",
       "+test=errors",
       "+test=regs",
-      "+test=bist",
+      "+test=bist +sram_fault=stuck +fault_sram=3",
+      "+test=bist +sram_fault=coupling +fault_sram=4",
+      "+test=bist +sram_fault=address +fault_sram=9",
       "+test=resets"
     ],
     "timescale": "1ns/1ps"
