@@ -44,7 +44,7 @@ export POST_PDN_TCL       = $(FLOW_DIR)scan_swap.tcl
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)post_global_place.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)release_regions.tcl
 
 # Every port gets a buffer at the resizer stage, after the region guides are released, so the buffers stay by

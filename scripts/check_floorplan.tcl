@@ -406,7 +406,7 @@ set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set sync [regexp {^u_(rst|reg_rst|reg_rst_core)_sync[./]} [$inst getName]]
-  if { [string match SDFH* $master] && ![dict exists $on_chain $inst] } {
+  if { [string match SDFH* $master] && ![dict exists $on_chain $inst] && ![string match spare_* [$inst getName]] } {
     lappend left_off [$inst getName]
   }
   if { [string match DFF* $master] && !$sync } {
@@ -416,6 +416,67 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $left_off] == 0 && [llength $plain] == 0}] scan_coverage \
   [format "%d scan flops on chains, %d left off, %d non-scan flops outside the synchronizers %s" \
     [dict size $on_chain] [llength $left_off] [llength $plain] [lrange [concat $left_off $plain] 0 3]]
+
+# SPARE CELLS
+# About 1% of the standard cells, in groups spread over the control region, the four lane slices and the input
+# band. Every input is tied low, outputs stay open, flops are clocked by clk and stay off the chains.
+set spare_cells 0
+set spare_flops 0
+set spare_faults {}
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match spare_* $name] } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if { [string match TIELO* $master] } {
+    continue
+  }
+  incr spare_cells
+  regexp {^spare_([a-z]+[0-9]?)_([0-9]+)_} $name -> place group
+  dict set spare_groups "$place $group" 1
+  if { [string match SDFH* $master] } {
+    incr spare_flops
+    if { [dict exists $on_chain $inst] } {
+      lappend spare_faults "$name is on scan chain [dict get $on_chain $inst]"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] } {
+      if { $net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+        lappend spare_faults "$name/$pin drives a load"
+      }
+    } elseif { $pin == "CLK" } {
+      if { $net == "NULL" || [clock_port $iterm] != "clk" } {
+        lappend spare_faults "$name/$pin is not clocked by clk"
+      }
+    } else {
+      set tied 0
+      if { $net != "NULL" } {
+        foreach other [$net getITerms] {
+          if { [$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]] } {
+            set tied 1
+          }
+        }
+      }
+      if { !$tied } {
+        lappend spare_faults "$name/$pin is not tied low"
+      }
+    }
+  }
+}
+set places [lsort -unique [lmap key [dict keys $spare_groups] {lindex $key 0}]]
+set spare_share [expr {100.0 * $spare_cells / max(1, $logic_cells - $spare_cells)}]
+verdict [expr {$spare_share >= 0.8 && $spare_share <= 1.5 && $spare_flops > 0 && [llength $spare_faults] == 0
+               && $places == {band control lane0 lane1 lane2 lane3}}] spare_cells \
+  [format "%d spare cells (%.2f%% of the others, 0.8 to 1.5), %d flops, %d groups in %s %s" $spare_cells \
+    $spare_share $spare_flops [dict size $spare_groups] $places [lrange $spare_faults 0 3]]
 
 puts "check_floorplan: $passed passed, $failed failed"
 if { $failed } {

@@ -70,10 +70,16 @@ proc next_stops { net inversions } {
 }
 
 # TRACE
+# Spare flops stay off the chains and are not counted
 set flop_count 0
+set spare_flops {}
 foreach inst [$block getInsts] {
   if { [cell_kind $inst] == "flop" } {
-    incr flop_count
+    if { [string match spare_* [$inst getName]] } {
+      lappend spare_flops [$inst getName]
+    } else {
+      incr flop_count
+    }
   }
 }
 set faults {}
@@ -127,6 +133,12 @@ puts $bench "localparam int LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
 puts $bench "localparam bit INVERTED \[CHAINS\] = '{[join $parities {, }]};"
 close $bench
 
+foreach name $spare_flops {
+  if { [dict exists $chained $name] } {
+    lappend faults "spare flop $name is on chain [dict get $chained $name]"
+    dict unset chained $name
+  }
+}
 if { [dict size $chained] != $flop_count } {
   lappend faults "[expr {$flop_count - [dict size $chained]}] of $flop_count scan flops are on no chain"
 }
