@@ -293,6 +293,76 @@ Larger sets are written on demand into the build folder: ``--set edges`` (widths
 ``--set long --macroblocks N``. A decision whose candidates are all disqualified carries ``dec_bits`` 16'hFFFF, which
 no real length reaches, and the testbench does not compare its bits.
 
+Testbench
+---------
+
+The top-level testbench in ``tb/`` drives every port and checks every decision and winner word against its own
+reference, which follows the interface note. It also checks the decision latency and the handshake rules in every
+``clk`` cycle, and the register port in every ``reg_clk`` cycle. A run is chosen by ``+test=``. Sign-off runs the
+twelve below on the RTL, and on the synthesized and final netlists from three random starts and from all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus and checks
+   * - ``sustained``
+     - 32 macroblocks of eight candidates back to back with no back-pressure, the first three of 209, 210 and 211
+       beats. Prints ``FIGURE mb_cycles`` (at most 224) and ``FIGURE decision_cycles`` (at most 14).
+   * - ``virus``
+     - The power workload: 200 macroblocks of eight candidates, every coefficient nonzero, signs and magnitudes
+       alternating, in under 50,000 cycles
+   * - ``vectors``
+     - The three committed vector sets, against their files and the bench's reference
+   * - ``stalls``
+     - 44 macroblocks of one to eight candidates with source gaps and random ``out_ready`` and ``dec_ready`` stalls,
+       with ``dec_ready`` held low over three macroblocks and ``out_ready`` for 1,000 cycles
+   * - ``edges``
+     - 209, 210, 211 and 26 beats back to back, pictures 1, 2, 3 and 45 wide with source pauses swept across the
+       above-row write, columns 0 to 5 and 474 to 479 of a 480-wide picture, and winner IDs reused at once
+   * - ``limits``
+     - The standard's worked blocks, Intra16x16 AC coding, level escapes, the longest and costliest candidates, ties,
+       the ``mb_qp_delta`` wrap and skip runs
+   * - ``errors``
+     - The protocol errors of the interface note, each read from ``STATUS`` and cleared
+   * - ``regs``
+     - Reset values, the whole lambda table, unmapped and read-only addresses, ``IN_EN`` low inside a macroblock,
+       ``IDLE`` with a decision held, write-one-to-clear
+   * - ``bist +sram_fault=stuck +fault_sram=3``
+     - A stuck cell in SRAM 3 (store bank 1, odd), then the BIST test
+   * - ``bist +sram_fault=coupling +fault_sram=4``
+     - A coupling fault in SRAM 4 (store bank 2, even), then the BIST test
+   * - ``bist +sram_fault=address +fault_sram=9``
+     - An address fault in SRAM 9 (above-row, odd), then the BIST test
+   * - ``resets``
+     - Core resets at five points of the traffic, each followed by a beat in the first cycle after it, register
+       writes around a core reset, a core reset during a read's acknowledge, and register port resets in mid-write
+
+The SRAM model in ``sim/`` takes a fault when ``+sram_fault`` names one and ``+fault_sram`` gives the SRAM's number,
+counted as the ``BIST_FAIL`` bits are. Each model finds its number in its instance path, which keeps the RTL's names in
+the flat netlists. The three faults are of kinds that March C- is built to find:
+
+- ``stuck``: one cell (word 0x5A, bit 37) always reads 1.
+- ``coupling``: a write that raises bit 20 of word 0x93 inverts bit 45 of word 0x2C.
+- ``address``: address bit 6 is stuck at 1, so each word with that bit clear shares its cell with the word 0x40 above.
+
+Each of the three runs starts BIST once the resets have ended, with the block idle, and expects ``DONE`` without
+``PASS`` and ``BIST_FAIL`` holding the faulty SRAM's bit alone. The bench then releases the fault and runs the BIST
+test on healthy SRAMs:
+
+- a start refused with a decision held, which keeps ``DONE`` and leaves ``PASS`` low;
+- a full run with a beat offered all along, which must pass with ``in_ready`` low for exactly 5,123 cycles, while a
+  second start is ignored and ``LAMBDA`` and ``CTRL`` are written;
+- traffic over the above-row buffer after the run;
+- a start in the cycle that a macroblock's first beats are accepted;
+- a start refused inside a macroblock, and a core reset in mid-run.
+
+A BIST that never reports a failure, or a start that leaves old fail bits set, fails all three runs.
+
+Both backgrounds write the bits of equal parity in a word alike, so a coupling that forces one such bit to the value
+just written to another in the same word is not found. The BIST unit bench covers coupling between neighbouring bits,
+which the checkerboard finds. Read-disturb and retention faults are not modelled.
+
 Unit interfaces
 ---------------
 
