@@ -1315,10 +1315,10 @@ module cbe_decide_tb;
              cover_deferred[0], cover_deferred[1], cover_deferred[2], cover_deferred[3], cover_deferred[4],
              cover_deferred[5], cover_deferred[6], cover_two_held, cover_first_beat_near_win);
     if (errors != 0) begin
-      $display("FAIL: %0d errors", errors);
+      $display("BENCH FAIL (%0d errors)", errors);
       $fatal(1, "cbe_decide_tb failed");
     end
-    $display("PASS");
+    $display("BENCH PASS");
     $finish;
   end
 

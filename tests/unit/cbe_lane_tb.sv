@@ -39,9 +39,12 @@ module cbe_lane_tb;
   logic [35:0]  expected [MAX_BLOCKS];
   int           block_count;
 
+  string folder = "build/unit/lane";
+
   initial begin
-    $readmemh("build/lane/lane_blocks.hex", blocks);
-    $readmemh("build/lane/lane_expect.hex", expected);
+    void'($value$plusargs("vectors=%s", folder));
+    $readmemh({folder, "/lane_blocks.hex"}, blocks);
+    $readmemh({folder, "/lane_expect.hex"}, expected);
     block_count = 0;
     while (block_count < MAX_BLOCKS && blocks[block_count][263:256] != 8'hff) begin
       block_count++;

@@ -321,7 +321,7 @@ def directed_blocks(rng):
 
 def main():
     parser = argparse.ArgumentParser(description="Blocks and expected statistics for the lane unit bench.")
-    parser.add_argument("--out", default="build/lane", help="folder for the .hex files")
+    parser.add_argument("--out", default="build/unit/lane", help="folder for the .hex files")
     parser.add_argument("--random", type=int, default=4000, help="number of random blocks")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
