@@ -74,6 +74,15 @@ the QN-only flops. We keep four lanes, the sizing parameter's value nearest to 5
 about 33,000), and take the synthesized figures as the design's size. Layout adds about 4,300 hold buffers and 330
 clock buffers.
 
+Three lanes stay a build option of the top (``LANES`` = 3). A lane takes four cycles a block, so three lanes carry
+three quarters of a block a cycle. The input stage holds a beat for one cycle whenever each of the three cycles before
+it sent one, and ``in_ready`` then falls for single cycles inside a macroblock. The requirement of eight candidates in
+224 cycles holds at four lanes. Scaled by the rate, it is 224 x 4/3 = 298.7 cycles at three lanes, and the testbench
+bounds a three-lane macroblock at 298. The sustained run measures 280 cycles a macroblock at three lanes, against 210
+at four. Its decisions come at most 14 cycles after the last beat (13 at four lanes), because a last beat can wait a
+cycle in the input stage for a free lane. These figures come from ``make lanes3``, which runs the testbench on a copy
+of the top with three lanes, since the bench takes the top without a parameter override.
+
 Block statistics
 ----------------
 

@@ -31,6 +31,7 @@ is **SIGNOFF PASS**.
 | Static IR drop | 3% at 1.25 x virus power, so 2.4% at the virus power | VDD 0.97%, VSS 0.77% at 42.0 mW | sign-off `ir`, `power` |
 | Decision latency | at most 14 cycles after the last beat | 13 | bench `sustained` |
 | Throughput | 8 candidates in 224 cycles | 210 cycles a macroblock | bench `sustained` |
+| Throughput at `LANES` = 3 | lanes/4 of the rate, so at most 298 cycles | 280 cycles a macroblock, decision within 14 | `make lanes3` (`sustained`) |
 | Size | about 50,000 cells, ten 256x64 SRAMs | 35,561 cells after synthesis, 43,240 placed; ten SRAMs | sign-off `size`, `placement` |
 | Verification | self-checking bench, coverage, mutants | 10 of 10 runs pass on the RTL and on both netlists; lines 99.8%, branches 99.0%; mutants 29 of 30 and 19 of 20 caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 | BIST | passes in simulation on the final netlist | passes (bench `bist`, from random and all-ones starts) | sign-off `gatesim` |
@@ -70,15 +71,14 @@ Open and known weaknesses:
 - DRC ran the flow's deck on 60 of the die's 297 windows, as sign-off draws them; ASAP7 has no LVS deck, so LVS traced
   metal and vias to the cells' pins and took the SRAMs as black boxes. The SRAMs' timing and power rest on a typical
   view only and are estimates.
-- `LANES` = 3 is supported by the RTL but has not been simulated at the top level, since the bench cannot override
-  parameters.
+- `LANES` = 3 is simulated at the top level only, and was not synthesized or laid out. Sign-off's bench cannot
+  override parameters, so `make lanes3` runs every testbench run on a copy of the top with three lanes.
 - The clock chains hold about 1,150 flops each, against the plan's 1,000, because the design has more flops than
   estimated.
 - The cell count is 35,561 against the requirements' estimate of 50,000; the design was not padded (see the plan's
   Units section).
 - The locked limits give port budgets for `func` and `mbist` only. Sign-off needs a delay on every port in `shift`
   too, so the configuration keeps the functional budgets there.
-- The unit benches under `tests/unit` are run by hand; CI runs the top-level bench.
 
 ## Building and testing
 
@@ -89,6 +89,11 @@ The test command, which CI runs:
 It runs the reference model's tests, lint, the testbench (ten runs, in Verilator), sign-off's function checks (design,
 bench, coverage, mutants), synthesis and its equivalence proof, the flow through placement with the placed-design and
 floorplan checks, the placed netlist's proof against the synthesized one, and early sign-off on the placed DEF.
+
+`make test`, and so CI, also runs every testbench run at three lanes (`make lanes3`) and the unit benches under
+`tests/unit` in the four-state simulator and in Verilator (`make unit`). `make signoff` runs the testbench at four
+lanes on the RTL and both netlists through sign-off. The testbench in the four-state simulator
+([tools/README.rst](tools/README.rst)) is run by hand.
 
     make signoff     # from a clean build folder to GDS, then sign-off and the project's own checks
     make views       # hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, in build/views
