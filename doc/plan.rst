@@ -251,6 +251,63 @@ the virus activity, whose peaks lay in the input band over lanes 1 and 2, halfwa
 They stay off the middle band, where the lane-to-compare buses run on M4 and M6. Sign-off's drop fell from 1.52% to
 1.07% on VDD and to 0.76% on VSS.
 
+Spare cells
+-----------
+
+The block carries 20 groups of spare cells for metal-only fixes after tapeout, five in the control region below its
+SRAM row, three in each lane slice and three in the input band. ``flow/spares.tcl`` adds them once the chains are
+stitched, so they stay off the chains, and places each group from the placement regions, which are still in the
+database at that point. Each group holds 21 cells and two ``TIELOx1`` ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Use
+   * - ``INVx2``
+     - 3
+     - inversion, mux select, the flops' inverted output
+   * - ``BUFx2``
+     - 2
+     - repeater or delay on a mended net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - plain gating
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - and-or terms
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or terms
+   * - ``AO22x1``
+     - 2
+     - two-input multiplexer with an inverter on the select, since ASAP7 has no mux cell
+   * - ``SDFHx1``
+     - 2
+     - register
+
+The 420 spare cells are 1.1% of the other standard cells, and the 40 ties come on top. Every input is tied low and
+every output is open. Gates and ties are marked dont_touch so that repair leaves them. The flops stay free, because
+the clock tree builder stops on a dont_touch sink.
+
+A spare flop's clock pin is on ``clk``, so each one is a leaf of its slice's tap like the functional registers. A fix
+that needs a register then changes only data wires, and its clock arrives within the skew that the tree already
+meets, which a metal-only change could not restore. The 40 extra sinks are 0.5% of the tree's load. With D, SI and SE
+tied low a spare flop holds 0 in every mode and adds no path. The ``reg_clk`` domain (54 flops) has no spare flop, so
+a register fix there is not metal-only.
+
+A metal-only fix goes as follows:
+
+1. Write the change in the RTL, synthesize it, and take the changed registers' fan-in cones from the new netlist.
+2. Map each cone onto the cells of the nearest group: AO22 plus an inverter for a mux, the SDFH (whose only output is
+   QN) with an inverter or inverted logic after it.
+3. On the final database, take the chosen spare inputs off their tie nets and connect them, with the outputs, to the
+   functional nets. Destroy the wires of every touched net and route them again incrementally, with no cell moved,
+   added or resized.
+4. Sign the result off with a configuration of its own whose ``[frozen]`` table keeps the base layers, pins and
+   outline of the released layout, and prove the patched netlist equal to the new RTL.
+
 RTL freeze
 ----------
 
