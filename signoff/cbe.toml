@@ -102,11 +102,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypass: the tester drives both reset pins, timed to their clocks, and holds them while it shifts, when the scan enable takes every scanned flop's data from its chain"
 
-# RETIMED REGISTERS
-[[retimed]]
-registers = ["u_nc.left_count_q", "u_nc.op_wdata_q", "u_nc.win_bad_q", "u_store.busy_q", "u_store.intra16_q", "u_store.queue_cand_q", "u_store.queue_count_q", "u_store.queue_parity_q", "u_store.read_blk_q", "u_store.stored_q", "u_store.stream_q", "u_store.streamed_q"]
-reason = "register by register their next state differs from the RTL in some states, while the equivalence proof of the synthesis step, with registers unpaired, finds the netlist equal to the RTL at every output from reset, and every bench run passes on the netlist"
-
 # STRUCTURE
 [[allow]]
 what = "constant_output"
