@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work, by reviewers who had only the requirements and the plan, and again later
-on a second reading of the same two documents. Each finding came with a failing case worked by hand. The tables keep
-the case, its severity, what was changed and the test or run that shows the fix. Run names are the testbench's
-``+test=`` runs, the unit benches, the flow's stages and the sign-off checks. The testbench runs and the sign-off
-checks pass on the signed-off layout; the unit benches passed when their units were written.
+The plan was reviewed against the requirements before any design work, and again later on a second reading of the
+same two documents. Each finding came with a failing case worked by hand. The tables keep the case, its severity,
+what was changed and the test or run that shows the fix. Run names are the testbench's ``+test=`` runs, the unit
+benches (``make unit``), the three-lane build of the testbench (``make lanes3``), the flow's stages and the sign-off
+checks. The testbench runs and the sign-off checks pass on the signed-off layout, and the unit benches and the
+three-lane runs pass in ``make test``.
 
 First review
 ------------
@@ -43,8 +44,8 @@ First review
      - With three lanes, eight candidates overflow a lane's two SRAMs
      - medium
      - The input stage writes the four store banks directly, whatever the lane count
-     - the input unit bench at ``LANES`` = 3 (three quarters of the rate, lanes never reloaded within four cycles);
-       the top-level bench runs at 4 only, since it may not override parameters
+     - the input unit bench at ``LANES`` = 3 (three quarters of the rate, lanes never reloaded within four cycles),
+       and ``make lanes3``, which runs the top-level bench at three lanes (280 cycles a macroblock, bound 298)
    * - R6
      - Registered handshake outputs stay high for a cycle after reset asserts
      - medium

@@ -151,7 +151,9 @@ beat is the last candidate's ``in_blk`` 26 beat, marked by ``in_mb_last``. Macro
 Throughput and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``in_ready`` stays high through a macroblock, so a beat can be accepted on every cycle. It falls only:
+With four lanes ``in_ready`` stays high through a macroblock, so a beat can be accepted on every cycle. A build with
+``LANES`` = 3 also drops it for single cycles inside a macroblock, one cycle in four, so that no lane is loaded again
+within four cycles. Otherwise it falls only:
 
 - at the first beat of a macroblock, while the store half of its parity (macroblock ``n`` uses the half that held
   macroblock ``n-2``) is still waiting for that macroblock's winner stream to finish and its decision to be accepted;
