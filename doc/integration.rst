@@ -596,9 +596,10 @@ Estimates and unchecked items
 - The Liberty views leave out the constraints' exceptions that end inside the block, which gives the reset pins arcs
   that the block does not need (see Resets). The GDS and the SDC views are not read back.
 - The README lists further open points. Two mutants of sign-off's draw survive (BIST background bits and a reset value
-  that is always overwritten before it is read). The register-by-register comparison of the netlist with the RTL
-  follows twelve registers of the store and the resolver only through a retimed entry, while the equivalence proof
-  finds the netlist equal to the RTL. The three-lane build is simulated only and was never laid out, and the views
-  are of the four-lane build. The clock chains hold about 1,150 flops against the 1,000 planned, and the cell count
-  is 35,561 against the 50,000 estimated. The specification gives no port budgets for ``shift``, so sign-off keeps
+  that is always overwritten before it is read). In r15 sign-off the register-by-register comparison of the netlist with
+  the RTL followed twelve registers of the store and the resolver only through a retimed entry, while the equivalence
+  proof found the netlist equal to the RTL. The record of the register pairing fault gives the cause and the fix, and
+  the sign-off configuration no longer has the entry. The three-lane build is simulated only and was never laid out, and
+  the views are of the four-lane build. The clock chains hold about 1,150 flops against the 1,000 planned, and the cell
+  count is 35,561 against the 50,000 estimated. The specification gives no port budgets for ``shift``, so sign-off keeps
   the functional ones there.
