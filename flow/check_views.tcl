@@ -3,7 +3,7 @@
 # arcs to the layout's. Each step prints PASS or FAIL for every item and ends in an error if any failed.
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
-set corner $::env(VIEW_CORNER)
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
 set checks $views/check
 file mkdir $checks
 set failed 0
@@ -153,6 +153,42 @@ switch $::env(CHECK_STEP) {
     set file [open $checks/layout_$corner.txt w]
     puts $file [list $late $early $ports $timed]
     close $file
+  }
+
+  constraints {
+    # One mode's constraints with the netlist and the slow corner's SPEF: the view, or with VIEW_SDC the source
+    # constraints, which the view must match. Either must read with no object that matches nothing and define both
+    # clocks; the make rule compares the counts of unconstrained endpoints and the worst slack of the two.
+    set mode $::env(VIEW_MODE)
+    set sdc [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "$views/${design}_$mode.sdc"}]
+    set source [expr {[info exists ::env(VIEW_SDC)] ? "source" : "view"}]
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+      read_lef $lef
+    }
+    read_corner_liberty slow
+    read_verilog $views/$design.v
+    link_design $design
+    read_spef $views/${design}_slow.spef
+    set ::clock_tree_built 1
+    set sdc_log $checks/constraints_${mode}_$source.log
+    sta::redirect_file_begin $sdc_log
+    set read_error [catch { read_sdc $sdc } message]
+    sta::redirect_file_end
+    set stream [open $sdc_log]
+    set unmatched [regexp -all -line {not found|matches nothing|no such} [read $stream]]
+    close $stream
+    set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints
+    set setup_text [sta::redirect_string_end]
+    set unconstrained 0
+    regexp {There (?:is|are) (\d+) unconstrained endpoint} $setup_text match unconstrained
+    verdict [expr {!$read_error && !$unmatched && "clk" in $clocks && "reg_clk" in $clocks}] sdc_${mode}_$source \
+      [format "%s: clocks %s, %d objects that match nothing%s" [file tail $sdc] $clocks $unmatched \
+        [expr {$read_error ? ", read failed: $message" : ""}]]
+    puts [format "COUNTS %s %s unconstrained %d setup %.2f hold %.2f" $mode $source $unconstrained \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   }
 
   model {

@@ -138,8 +138,41 @@ $(VIEWS_DIR)/cbe_%.sdc: $(PROJECT_ROOT)/constraints/cbe_%.sdc $(PROJECT_ROOT)/co
 # OpenROAD reads the views back for each corner: the abstract with the kit, the netlist with its SPEF, and the
 # Liberty view in a wrapper, whose arcs must match the layout's timing.
 CHECK_VIEWS := $(PROJECT_ROOT)/flow/check_views.tcl
-VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/$(corner).passed)
+VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/$(corner).passed) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/check/sdc_$(mode).passed) $(VIEWS_DIR)/check/gds.passed
 check_views: $(VIEW_CHECKS)
+
+# Each mode's constraint view with the netlist and the slow SPEF, in a session of its own
+# The view must time the layout as the source constraints do: the same unconstrained endpoints, setup within 0.5 ps
+# and hold within 3 ps. The view fixes the reference register that its own session found at the mean clock arrival;
+# a new session may pick another with the same late arrival and an early arrival up to a few ps apart.
+$(VIEWS_DIR)/check/sdc_%.passed: $(VIEWS_DIR)/cbe_%.sdc $(VIEWS_DIR)/cbe.v $(VIEWS_DIR)/cbe_slow.spef $(CHECK_VIEWS)
+	rm -f $@
+	$(ORFS) LOG_DIR=$(VIEWS_DIR)/logs OPENROAD_EXE=openroad run RUN_SCRIPT=$(CHECK_VIEWS) \
+	  RUN_LOG_NAME_STEM=check_views_sdc_$* CHECK_STEP=constraints VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR)
+	$(ORFS) LOG_DIR=$(VIEWS_DIR)/logs OPENROAD_EXE=openroad run RUN_SCRIPT=$(CHECK_VIEWS) \
+	  RUN_LOG_NAME_STEM=check_views_sdc_$*_source CHECK_STEP=constraints VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEW_SDC=$(PROJECT_ROOT)/constraints/cbe_$*.sdc
+	view=$$(grep -h "^COUNTS" $(VIEWS_DIR)/logs/check_views_sdc_$*.log | cut -d' ' -f4-); \
+	source=$$(grep -h "^COUNTS" $(VIEWS_DIR)/logs/check_views_sdc_$*_source.log | cut -d' ' -f4-); \
+	grep -h "^PASS\|^FAIL" $(VIEWS_DIR)/logs/check_views_sdc_$*.log $(VIEWS_DIR)/logs/check_views_sdc_$*_source.log > $@.log; \
+	if [ -n "$$view" ] && echo "$$view $$source" | awk '{exit !($$2 == $$8 && $$4 - $$10 <= 0.5 && $$10 - $$4 <= 0.5 \
+	    && $$6 - $$12 <= 3 && $$12 - $$6 <= 3)}'; then \
+	  echo "PASS sdc_$*_matches: view gives $$view, source gives $$source" >> $@.log; \
+	else \
+	  echo "FAIL sdc_$*_matches: view gives '$$view', source gives '$$source'" >> $@.log; \
+	fi; \
+	cat $@.log; ! grep -q "^FAIL" $@.log
+	mv $@.log $@
+
+# The GDS view in KLayout, against the abstract and the final DEF
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(VIEWS_DIR)/check/gds.passed: $(VIEWS_DIR)/cbe.gds $(VIEWS_DIR)/cbe.lef $(FINAL).def $(PROJECT_ROOT)/flow/check_gds.py
+	rm -f $@
+	mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/flow/check_gds.py $< $(VIEWS_DIR)/cbe.lef $(FINAL).def cbe > $@.log
+	cat $@.log
+	mv $@.log $@
 
 $(VIEWS_DIR)/check/%.passed: $(VIEWS_DIR)/cbe.lef $(VIEWS_DIR)/cbe.v $(VIEWS_DIR)/cbe_%.lib $(VIEWS_DIR)/cbe_%.spef \
     $(CHECK_VIEWS)
