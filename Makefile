@@ -7,17 +7,21 @@ include flow/flow.mk
 .DEFAULT_GOAL := help
 
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS ?=
 PLACED_ODB  := $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF  := $(FLOW_RESULTS)/3_place.def
 
 .PHONY: help test model-test lint bench lanes3 unit function placed-checks early ci layout views signoff
 
 help:
-	@echo "make test       CI: model, lint, bench and sign-off's function checks, synthesis and its proof,"
-	@echo "                the flow through placement with its checks, early sign-off"
+	@echo "make test       CI: model, lint, bench, unit benches, the bench at three lanes, sign-off's function checks,"
+	@echo "                synthesis and its proof, the flow through placement with its checks, early sign-off"
+	@echo "make unit       unit benches in both simulators"
+	@echo "make lanes3     the top-level bench at LANES = 3"
 	@echo "make layout     synthesis and every stage to the final layout, each redone only when its inputs change"
 	@echo "make views      hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into build/views, read back"
 	@echo "make signoff    rebuild from a clean build folder to GDS and run sign-off and the project's checks"
+	@echo "                (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)"
 
 # MODEL
 model-test:
@@ -121,7 +125,7 @@ signoff: clean-layout
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	mkdir -p $(SIGNOFF_OUT); \
-	signoff run signoff/cbe.toml 2>&1 | tee $(SIGNOFF_OUT)/signoff.log; \
+	signoff run signoff/cbe.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_OUT)/signoff.log; \
 	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/signoff.log | tail -1); \
 	case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed sign-off ($${verdict:-no verdict})";; esac; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
