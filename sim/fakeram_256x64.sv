@@ -6,7 +6,31 @@
 package fakeram_fault;
   bit released = 1'b0;                  // the testbench sets it to lift the fault
   bit named [10] = '{default: 1'b0};    // SRAMs that found their number
-  bit placed [10] = '{default: 1'b0};   // SRAMs that took the fault
+  bit placed [10] = '{default: 1'b0};   // SRAMs that took a fault
+
+  typedef string items_t[$];
+
+  // Plusarg lists are comma-separated, so one run can fault several SRAMs
+  function automatic items_t items(string text);
+    items_t list;
+    int from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        list.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    return list;
+  endfunction
+
+  // An SRAM number is one or two decimal digits, since atoi reads other text as 0
+  function automatic int sram_index(string text);
+    if (text.len() < 1 || text.len() > 2) return -1;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] < "0" || text[i] > "9") return -1;
+    end
+    return text.atoi();
+  endfunction
 endpackage
 // verilator lint_on UNUSEDSIGNAL
 // verilator lint_on DECLFILENAME
@@ -23,8 +47,9 @@ module fakeram_256x64 (
   logic [63:0] mem [0:255];
 
   // FAULTS
-  // +sram_fault names the fault and +fault_sram the SRAM, numbered as the BIST_FAIL bits are. Each model finds
-  // its number in its instance path, which keeps the RTL's names in the flat netlists too.
+  // +sram_fault names the faults and +fault_sram their SRAMs, in two lists of equal length, with SRAMs numbered as
+  // the BIST_FAIL bits are. Each model finds its number in its instance path, which keeps the RTL's names in the flat
+  // netlists too.
   localparam logic [7:0] STUCK_WORD = 8'h5a;
   localparam int         STUCK_BIT = 37;
   localparam logic       STUCK_VALUE = 1'b1;
@@ -34,11 +59,14 @@ module fakeram_256x64 (
   localparam int         AGGRESSOR_BIT = 20;
   localparam logic [7:0] VICTIM_WORD = 8'h2c;
   localparam int         VICTIM_BIT = 45;
+  localparam logic [7:0] BASE_WORD = 8'hb7;
+  localparam int         BASE_BIT = 26;
 
   int number = -1;
   bit stuck_fault = 1'b0;      // one cell always reads STUCK_VALUE
   bit address_fault = 1'b0;    // words that differ only in ADDRESS_BIT share one cell
   bit coupling_fault = 1'b0;   // a write raising the aggressor bit inverts the victim bit
+  bit npsf_fault = 1'b0;       // the base cell reads inverted while its four neighbours hold its complement
 
   function automatic int position(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -61,18 +89,31 @@ module fakeram_256x64 (
   endfunction
 
   initial begin
-    string kind;
-    int selected;
-    number = sram_number($sformatf("%m"));
+    string kind_list;
+    string sram_list;
+    fakeram_fault::items_t kinds;
+    fakeram_fault::items_t srams;
+    string path;
+    path = $sformatf("%m");
+    number = sram_number(path);
     if (number >= 0) begin
       fakeram_fault::named[number] = 1'b1;
-      if ($value$plusargs("sram_fault=%s", kind) && $value$plusargs("fault_sram=%d", selected) && selected == number) begin
-        stuck_fault = kind == "stuck";
-        address_fault = kind == "address";
-        coupling_fault = kind == "coupling";
-        if (stuck_fault || address_fault || coupling_fault) begin
-          fakeram_fault::placed[number] = 1'b1;
-          $display("fakeram_256x64: %s fault in SRAM %0d, %m", kind, number);
+      if ($value$plusargs("sram_fault=%s", kind_list) && $value$plusargs("fault_sram=%s", sram_list)) begin
+        kinds = fakeram_fault::items(kind_list);
+        srams = fakeram_fault::items(sram_list);
+        if (kinds.size() == srams.size()) begin
+          foreach (kinds[i]) begin
+            if (fakeram_fault::sram_index(srams[i]) == number) begin
+              stuck_fault |= kinds[i] == "stuck";
+              address_fault |= kinds[i] == "address";
+              coupling_fault |= kinds[i] == "coupling";
+              npsf_fault |= kinds[i] == "npsf";
+              if (kinds[i] == "stuck" || kinds[i] == "address" || kinds[i] == "coupling" || kinds[i] == "npsf") begin
+                fakeram_fault::placed[number] = 1'b1;
+                $display("fakeram_256x64: %s fault in SRAM %0d, %s", kinds[i], number, path);
+              end
+            end
+          end
         end
       end
     end
@@ -89,7 +130,17 @@ module fakeram_256x64 (
     logic [63:0] word;
     word = mem[decoded(at)];
     if (stuck_fault && !fakeram_fault::released && at == STUCK_WORD) word[STUCK_BIT] = STUCK_VALUE;
+    if (npsf_fault && !fakeram_fault::released && at == BASE_WORD && surrounded()) word[BASE_BIT] = !word[BASE_BIT];
     return word;
+  endfunction
+
+  // Static NPSF. The neighbours are the same bit in the words above and below and the two bits beside it, and
+  // only while all four hold the complement does the base cell read as they do. The stored bit is kept.
+  function automatic logic surrounded();
+    logic base;
+    base = mem[BASE_WORD][BASE_BIT];
+    return mem[BASE_WORD - 8'd1][BASE_BIT] == !base && mem[BASE_WORD + 8'd1][BASE_BIT] == !base &&
+           mem[BASE_WORD][BASE_BIT - 1] == !base && mem[BASE_WORD][BASE_BIT + 1] == !base;
   endfunction
 
   function automatic logic couples(logic [7:0] at, logic [63:0] data);
