@@ -80,5 +80,36 @@ The 41 points are the upper bits of the decision unit's two products (``product_
 each) and of its five-term luma sum (``luma_sum_q``, 9 bits). They were undecided before this change as well, and
 have nothing to do with register names. Synthesis builds each product and multi-operand sum as one tree with a single
 carry network at its end, while the check's RTL reader adds the rows one after another, and the check's SAT effort
-does not equate the two forms in the middle bits. The proof of the synthesized netlist against the RTL, which is
-guided by the synthesis stages, covers them.
+does not equate the two forms in the middle bits.
+
+Arithmetic in carry-save form (r17)
+-----------------------------------
+
+Synthesis does not read back adders that the RTL writes out as gates. The products are therefore written as eight
+rows of AND terms reduced by full adders (``a ^ b ^ c`` and the majority, four levels) to two rows and one final add,
+and the luma sum as five terms reduced the same way. The check's reader and synthesis then hold the same full adders,
+and only a two-operand add is left to equate. The netlist synthesized before this change was proved equal to the new
+RTL with x free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed slack, product registers (ps)
+     - Placed slack, luma sum (ps)
+     - Routed worst slack, flow report (ps)
+     - rtl check
+   * - r16, products as ``*``
+     - +38.5
+     - +74.7
+     - +15.3
+     - 41 points on random cycles
+   * - r17, carry-save rows
+     - +65.8
+     - +57.6
+     - +21.3
+     - full proof, no note
+
+The placed design of r17 showed -66.6 ps at SS on paths from ``u_mbist.busy_q`` through the store's write enables to
+bank 3, which the clock tree step's repair closed (the routed design has no failing end). The same paths passed at
+placement in r16, so this is a difference of placement between the two netlists, not of the arithmetic.
