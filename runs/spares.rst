@@ -23,7 +23,7 @@ outline stayed as frozen.
      - 13,460 um2, 54.9%
    * - Largest move in detailed placement
      - 21.3 um
-     - 21.3 um
+     - 21.1 um
    * - Placed worst slack, ``func`` at SS (ideal clocks)
      - +11.9 ps
      - +11.1 ps (r16)
