@@ -66,7 +66,7 @@
       "+test=errors",
       "+test=regs",
       "+test=bist +sram_fault=stuck +fault_sram=3",
-      "+test=bist +sram_fault=coupling +fault_sram=4",
+      "+test=bist +sram_fault=coupling,npsf +fault_sram=4,7",
       "+test=bist +sram_fault=address +fault_sram=9",
       "+test=resets"
     ],
