@@ -248,8 +248,9 @@ that each 16 um bump pad covers two straps of its own rail. The bump rows lie 25
 line, at x = 162.0 + 50k um. Over the four lanes the M5 and M7 straps are doubled (a pair midway between each two),
 and two M6 pairs run along the input band below the south bump row. These were added after the first drop map with
 the virus activity, whose peaks lay in the input band over lanes 1 and 2, halfway between two bumps of their rail.
-They stay off the middle band, where the lane-to-compare buses run on M4 and M6. Sign-off's drop fell from 1.52% to
-1.07% on VDD and to 0.76% on VSS.
+They stay off the middle band, where the lane-to-compare buses run on M4 and M6. Sign-off's drop on VDD fell from
+1.52% (run r12, record ``ir-before``) to 1.07% (run r14, record ``ir-after``), and VSS read 0.76% in r14. The Power
+and IR drop section gives the figures of the released layout.
 
 Spare cells
 -----------
