@@ -397,25 +397,34 @@ twelve below on the RTL, and on the synthesized and final netlists from three ra
        ``IDLE`` with a decision held, write-one-to-clear
    * - ``bist +sram_fault=stuck +fault_sram=3``
      - A stuck cell in SRAM 3 (store bank 1, odd), then the BIST test
-   * - ``bist +sram_fault=coupling +fault_sram=4``
-     - A coupling fault in SRAM 4 (store bank 2, even), then the BIST test
+   * - ``bist +sram_fault=coupling,npsf +fault_sram=4,7``
+     - A coupling fault in SRAM 4 (store bank 2, even) and a neighbourhood pattern sensitive fault in SRAM 7 (store
+       bank 3, odd), then the BIST test
    * - ``bist +sram_fault=address +fault_sram=9``
      - An address fault in SRAM 9 (above-row, odd), then the BIST test
    * - ``resets``
      - Core resets at five points of the traffic, each followed by a beat in the first cycle after it, register
        writes around a core reset, a core reset during a read's acknowledge, and register port resets in mid-write
 
-The SRAM model in ``sim/`` takes a fault when ``+sram_fault`` names one and ``+fault_sram`` gives the SRAM's number,
-counted as the ``BIST_FAIL`` bits are. Each model finds its number in its instance path, which keeps the RTL's names in
-the flat netlists. The three faults are of kinds that March C- is built to find:
+The SRAM model in ``sim/`` takes faults when ``+sram_fault`` lists them and ``+fault_sram`` lists their SRAMs in the
+same order, each SRAM counted as the ``BIST_FAIL`` bits are. Each model finds its number in its instance path, which
+keeps the RTL's names in the flat netlists. The four faults are of kinds that March C- with its two backgrounds is
+built to find:
 
 - ``stuck``: one cell (word 0x5A, bit 37) always reads 1.
 - ``coupling``: a write that raises bit 20 of word 0x93 inverts bit 45 of word 0x2C.
 - ``address``: address bit 6 is stuck at 1, so each word with that bit clear shares its cell with the word 0x40 above.
+- ``npsf``: a static neighbourhood pattern sensitive fault. Bit 26 of word 0xB7 reads inverted while its four
+  neighbours (bit 26 of words 0xB6 and 0xB8, bits 25 and 27 of word 0xB7) all hold its complement. The stored bit
+  is kept.
+
+Only the checkerboard background surrounds a cell with its complement, and in March C- only its last element (up r0)
+reads a cell in that state. A BIST whose backgrounds never make that pattern misses the ``npsf`` fault and fails
+its run.
 
 Each of the three runs starts BIST once the resets have ended, with the block idle, and expects ``DONE`` without
-``PASS`` and ``BIST_FAIL`` holding the faulty SRAM's bit alone. The bench then releases the fault and runs the BIST
-test on healthy SRAMs:
+``PASS`` and ``BIST_FAIL`` holding the bits of the faulty SRAMs alone. The bench then releases the faults and runs the
+BIST test on healthy SRAMs:
 
 - a start refused with a decision held, which keeps ``DONE`` and leaves ``PASS`` low;
 - a full run with a beat offered all along, which must pass with ``in_ready`` low for exactly 5,123 cycles, while a
@@ -428,7 +437,9 @@ A BIST that never reports a failure, or a start that leaves old fail bits set, f
 
 Both backgrounds write the bits of equal parity in a word alike, so a coupling that forces one such bit to the value
 just written to another in the same word is not found. The BIST unit bench covers coupling between neighbouring bits,
-which the checkerboard finds. Read-disturb and retention faults are not modelled.
+which the checkerboard finds. Read-disturb and retention faults are not modelled, and neither are neighbourhood faults
+that need a mixed pattern of neighbours or a transition in one of them (active NPSF), which March C- with two
+backgrounds does not aim at.
 
 Unit interfaces
 ---------------
