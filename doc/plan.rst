@@ -595,3 +595,9 @@ the grid for 2.1% in the flow's own analysis, which uses sign-off's M8 and M9 re
 VDD and VSS bumps lie on a 50 um grid in two rows, 25 um above and below the die's centre line, alternating along each
 row and between the rows. Each bump lands on a 16 um square pad, and the feed points for the analysis are the points
 of the M9 straps under each pad. The worst drop is expected between the bump rows, over the lane logic.
+
+On the released layout (run r17, record ``closure``) the virus run draws 42.33 mW at TT, and sign-off reads a drop of
+6.99 mV (1.00%) on VDD, over lane 2's input band, and 5.12 mV (0.73%) on VSS, at the clock root. Scaled to 1.25
+times the virus power the block takes 1.25% of the 3% on VDD and 0.92% on VSS. The rest, 1.75% on VDD (12.3 mV at
+0.7 V) and 2.08% on VSS, is left to the package and the grid above the bumps, because their drops add to the
+block's.

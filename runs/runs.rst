@@ -171,3 +171,21 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 53.0% after global placement, 54.8% final
      - ``outline``
+   * - r16, spare cells, unpacked arrays with descending ranges (``build/flow_r16``)
+     - final, sign-off without the function checks
+     - +24.1 (sign-off)
+     - 0
+     - +14.0 (sign-off)
+     - 0
+     - 0
+     - 55.0% final
+     - ``spares``, ``rtl-pairing``
+   * - r17, carry-save products and luma sum; ``make signoff`` from a clean checkout of ``2a3cbe1``
+     - final, SIGNOFF PASS
+     - +32.8 (sign-off)
+     - 0
+     - +15.8 (sign-off)
+     - 0
+     - 0
+     - 53.21% after global placement, 54.9% final
+     - ``closure``, ``drc-coverage``, ``release``
