@@ -131,9 +131,9 @@ $(VIEWS_DIR)/cbe_%.lib $(VIEWS_DIR)/cbe_%.spef: $(FINAL).odb $(VIEW_SCRIPT) $(VI
 
 # Port budgets are fixed at the slow corner's mean clock arrival
 $(VIEWS_DIR)/cbe_%.sdc: $(PROJECT_ROOT)/constraints/cbe_%.sdc $(PROJECT_ROOT)/constraints/cbe_common.sdc \
-    $(VIEWS_DIR)/cbe_slow.spef $(VIEW_SCRIPT)
-	$(VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=views_constraints_$* VIEW_STEP=constraints VIEW_SDC=$< \
-	  VIEW_SPEF=$(VIEWS_DIR)/cbe_slow.spef
+    $(VIEWS_DIR)/cbe.v $(VIEWS_DIR)/cbe_slow.spef $(VIEW_SCRIPT)
+	$(VIEW_RUN) OPENROAD_EXE=openroad CORNERS=slow RUN_LOG_NAME_STEM=views_constraints_$* VIEW_STEP=constraints \
+	  VIEW_SDC=$< VIEW_SPEF=$(VIEWS_DIR)/cbe_slow.spef
 
 # OpenROAD reads the views back for each corner: the abstract with the kit, the netlist with its SPEF, and the
 # Liberty view in a wrapper, whose arcs must match the layout's timing.

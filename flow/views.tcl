@@ -3,9 +3,11 @@
 # With several corners loaded, every timing view would take the slow corner's clock-to-output.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(VIEW_ODB)
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
+if { $::env(VIEW_STEP) != "constraints" } {
+  read_db $::env(VIEW_ODB)
+}
 
 switch $::env(VIEW_STEP) {
   abstract {
@@ -63,7 +65,16 @@ switch $::env(VIEW_STEP) {
   }
 
   constraints {
-    # The mode's constraints as this layout resolves them, with the port budgets fixed to its mean clock arrival
+    # The mode's constraints as this layout resolves them, with the port budgets fixed to its mean clock arrival.
+    # They are resolved on the netlist view by OpenROAD, as a level above reads them. OpenSTA passes no edge through
+    # a clock gate whose test enable is held at 1, so in shift the lanes' gated registers have no clock there; the
+    # register at the mean arrival must be one that has.
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+      read_lef $lef
+    }
+    read_verilog $views/$design.v
+    link_design $design
     read_spef $::env(VIEW_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
