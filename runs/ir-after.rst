@@ -198,5 +198,7 @@ map and with sign-off's own simulation of the virus in its ``ir`` check:
      - 6.77 mV (0.97%) at (21.7, 68.0) um
      - 5.41 mV (0.77%)
 
-Sign-off's power for the final layout is 42.04 mW. The final maps are ``doc/ir/ir_final_VDD.png`` and
-``ir_final_VSS.png``. The whole sign-off run passed on this layout (``signoff-final``).
+Sign-off's power for the r15 layout is 42.04 mW, and the whole sign-off run passed on it (``signoff-final``). The
+maps ``doc/ir/ir_final_VDD.png`` and ``ir_final_VSS.png`` were drawn again for the released layout of run r17, from
+the flow's analysis with the activity of the release sign-off run: 7.36 mV (1.05%) on VDD at (209.2, 9.4) um and
+5.86 mV (0.84%) on VSS at the clock root, where sign-off reads 1.00% and 0.73% at 42.33 mW (record ``closure``).
