@@ -319,6 +319,13 @@ area after global placement (see Floorplan): die 324.00 x 81.00 um (26,244 um2),
 (24,513 um2). From here on an RTL change needs a reason from a report, a review finding or a failing test, written in
 its commit.
 
+Two changes came after the freeze, both from the review of the hand-off and both proved to keep the function (the
+netlist synthesized before each change is equal to the RTL after it, with x taken as free). Commit ``ffbb4b7`` gives
+every unpacked array a descending range, so that sign-off's register-by-register check pairs each array element with
+its own flop. Commit ``deddd4f`` writes the decision unit's two products and its luma sum as carry-save rows, so that
+the same check proves them in place of leaving 41 points to random cycles. The SRAM simulation model gained fault
+injection for the BIST runs, with no change when no fault is selected. The outline stayed as frozen.
+
 Reference model and test vectors
 --------------------------------
 
