@@ -7,19 +7,19 @@ controlled and tested from its west edge. It runs on ``clk`` at 1.125 GHz and ``
 from VDD and VSS bumps directly above it. These notes give what the top level needs to place, feed, clock, time and
 test it. The behaviour at the ports is specified in the interface note and the design in the plan.
 
-Every figure names the run it comes from. Unless a table says otherwise, that is the sign-off run of layout r15
-(commit ``09965bd``), the run recorded as signed off in the table of runs and in the record Sign-off of the final
-layout, written "r15 sign-off" below. The hand-off views were built from the same layout and are written "r15 views".
-A later layout with spare cells (r16) keeps the outline, the pins and the M8 and M9 straps of r15.
+Every figure names the run it comes from. The released layout is run r17, built by a clean ``make signoff`` from
+commit ``2a3cbe1`` (record ``closure``). "r17 sign-off" below is the release sign-off run on that layout
+(``signoff run signoff/cbe.toml --release``, SIGNOFF PASS with 29 checks passed, record ``release``). The hand-off
+views were built from the same layout after that run and are written "r17 views".
 
 Outline and pins
 ----------------
 
 The outline is a 4:1 rectangle with its origin at the lower-left corner and its long edges to the north and south.
-The east edge has no pins. Each signal pin is a 0.024 x 0.240 um rectangle on the die edge, centred on a track of
-its layer (0.048 um pitch), and the top must reach it on that layer from outside the outline.
+The east edge has no pins. Each signal pin is a rectangle 0.024 um wide along the die edge and 0.240 um deep,
+centred on a track of its layer (0.048 um pitch), and the top must reach it on that layer from outside the outline.
 
-.. list-table:: Outline (r15 views, LEF)
+.. list-table:: Outline (r17 views, LEF)
    :header-rows: 1
 
    * - Item
@@ -31,7 +31,7 @@ its layer (0.048 um pitch), and the top must reach it on that layer from outside
    * - Signal pins
      - 570, for the 570 ports of the netlist
 
-.. list-table:: Pins by interface (r15 views, LEF; positions are pin centres in um)
+.. list-table:: Pins by interface (r17 views, LEF; positions are pin centres in um)
    :header-rows: 1
 
    * - Interface
@@ -84,7 +84,7 @@ its layer (0.048 um pitch), and the top must reach it on that layer from outside
 The south pins are centred under the four lanes, the ``out_*`` pins at the boundary of lanes 1 and 2 and the
 ``dec_*`` pins above the control region, as the plan's section Floorplan places them.
 
-The block routes its signals on M2 to M7 (r15 sign-off measured no signal wire on M1, M8 or M9). Its grid uses M1, M2
+The block routes its signals on M2 to M7 (r17 sign-off measured no signal wire on M1, M8 or M9). Its grid uses M1, M2
 and M5 to M9. The abstract obstructs every metal from M1 to M9 over the whole outline. The top therefore routes no
 signal across the block and meets it only at the signal pins on the edges and at the supply pins on M8 and M9. V9 and
 the Pad layer above the block are the top's, for the bumps.
@@ -99,7 +99,7 @@ therefore sees the same pattern of straps. Below M8 the grid has M7 pairs at 10.
 with M5 and M7 doubled over the lanes and two more M6 pairs in the input band, and the M1 and M2 rails, as the plan's
 section Floorplan describes.
 
-.. list-table:: M8 and M9 straps (r15 views, LEF supply pins; the same in the r16 layout)
+.. list-table:: M8 and M9 straps (r17 views, LEF supply pins)
    :header-rows: 1
 
    * - Layer
@@ -172,7 +172,7 @@ The top must land a bump of the right rail on each of the fourteen sites, with i
 of that rail and V9 cuts down onto them. Nothing else connects the supply. The M8 and M9 straps stop short of every
 edge. No supply enters at the outline, and the block shares no mesh with its neighbours. The block's drop was
 analysed with each rail held at 70 points, five along each of the two straps under each of its pads, and holds only
-for this feed. At the virus load each rail carries about 60 mA (42.04 mW at 0.70 V, r15 sign-off), and 75 mA at 1.25
+for this feed. At the virus load each rail carries about 60 mA (42.33 mW at 0.70 V, r17 sign-off), and 76 mA at 1.25
 times that load, which is under 11 mA a bump.
 
 IR drop
@@ -182,7 +182,7 @@ Sign-off analyses the static drop of each rail with the power of the ``virus`` t
 supplies at the feed points above. Because a static drop scales with the load current, at 1.25 times the virus power the
 block drops 1.25 times what was measured.
 
-.. list-table:: Static drop under the power virus (r15 sign-off, 42.04 mW at TT, 0.70 V)
+.. list-table:: Static drop under the power virus (r17 sign-off, 42.33 mW at TT, 0.70 V)
    :header-rows: 1
 
    * - Rail
@@ -191,42 +191,42 @@ block drops 1.25 times what was measured.
      - Scaled to 1.25 x virus power
      - Left of the 3% for package and top
    * - VDD
-     - 6.81 mV (0.97%)
-     - (205.9, 6.8), a leaf clock buffer of lane 2 in the input band
-     - 8.52 mV (1.22%)
-     - 12.48 mV (1.78%)
+     - 6.99 mV (1.00%)
+     - (208.90, 9.45), an inverter after an input register, in lane 2's part of the input band
+     - 8.73 mV (1.25%)
+     - 12.27 mV (1.75%)
    * - VSS
-     - 5.41 mV (0.77%)
-     - (162.9, 19.4), the clock root buffer
-     - 6.76 mV (0.97%)
-     - 14.24 mV (2.03%)
+     - 5.12 mV (0.73%)
+     - (162.32, 19.44), the clock root buffer
+     - 6.40 mV (0.92%)
+     - 14.6 mV (2.08%)
 
 The specification's limit of 3% at 1.25 times the virus power (21.0 mV of 0.70 V) covers the whole path from the
-supply to the cells, and the drops of the block, the bumps, the package and the top add. The block uses 1.22 points
-of the 3 on VDD (about 41%) and 0.97 on VSS (about 32%). That leaves 1.78% on VDD and 2.03% on VSS to everything above
-M9, and the tighter VDD figure is the one the top must meet. The block's own limit of 2.4% at the virus power (the
-plan, section Power and IR drop) gave the whole 3% to the block. The top level should budget with the split above and
-not with that limit.
+supply to the cells, and the drops of the block, the bumps, the package and the top add. The block uses 1.25 points
+of the 3 on VDD (about 42%) and 0.92 on VSS (about 31%, r17 sign-off). That leaves 1.75% on VDD and 2.08% on VSS to
+everything above M9, and the tighter VDD figure is the one the top must meet. The block's own limit of 2.4% at the
+virus power (the plan, section Power and IR drop) gave the whole 3% to the block. The top level should budget with the
+split above and not with that limit.
 
-The VDD worst point lies in the input band along the south edge and the VSS one at the clock root in the middle band,
-each about halfway between two south-row bumps of its rail. Moving or dropping a south-row bump would raise them
-first.
+In r17 sign-off the VDD worst point lies in the input band along the south edge and the VSS one at the clock root in
+the middle band, each about halfway between two south-row bumps of its rail. Moving or dropping a south-row bump
+would raise them first.
 
-.. list-table:: Power on the virus workload (r15 sign-off, TT)
+.. list-table:: Power on the virus workload (r17 sign-off, TT)
    :header-rows: 1
 
    * - Group
      - mW
    * - SRAMs (estimate, see the last section)
-     - 14.76
+     - 14.75
    * - Sequential
-     - 12.45
+     - 12.54
    * - Combinational
-     - 10.11
+     - 10.22
    * - Clock tree
-     - 4.72
-   * - Total (leakage 1.32 mW included)
-     - 42.04
+     - 4.83
+   * - Total (leakage 1.31 mW included)
+     - 42.33
 
 Clocks
 ------
@@ -236,7 +236,7 @@ east and west to one tap buffer in each of the five slices. The leaf trees hang 
 through its wrapper's clock gate, one level below its slice's leaves (the plan, section Floorplan). ``reg_clk`` enters
 on the west edge and clocks only the register port's side of the handshake and scan chain 7.
 
-.. list-table:: Clock arrival at the register clock pins in ps (r15 sign-off; the same in every mode)
+.. list-table:: Clock arrival at the register clock pins in ps, by corner (r17 sign-off; the same in every mode)
    :header-rows: 1
 
    * - Corner
@@ -247,46 +247,49 @@ on the west edge and clocks only the register port's side of the handshake and s
      - ``reg_clk`` mean
      - ``reg_clk`` skew
    * - SS, 0.63 V, 100 C
-     - 258.4
-     - 249.0, 275.0
-     - 25.9
-     - 12.0
-     - 108.8
-     - 3.5
+     - 260.0
+     - 250.6, 278.7
+     - 28.0
+     - 14.1
+     - 113.4
+     - 2.0
    * - TT, 0.70 V, 25 C
-     - 183.0
-     - 173.5, 195.6
-     - 22.1
-     - 10.7
-     - 74.9
-     - 3.2
+     - 184.1
+     - 172.0, 199.6
+     - 27.5
+     - 11.4
+     - 77.8
+     - 2.2
    * - FF, 0.77 V, 0 C
-     - 141.8
-     - 129.7, 152.2
-     - 22.5
-     - 11.5
-     - 56.4
-     - 3.2
+     - 142.3
+     - 126.8, 156.1
+     - 29.3
+     - 14.7
+     - 58.0
+     - 2.8
 
 Sign-off counts these arrivals from an ideal edge at the input of the ``BUFx2_ASAP7_75t_R`` that it assumes drives each
-clock pin, with the 5% late derate. The 1,178 ``clk`` registers on port paths stay within 12.0 ps of the mean (the
-limit is 44.4 ps, 5% of the period), and the clock-pin slew at TT is at most 26.2 ps (r15 sign-off).
+clock pin, with the 5% late derate. The skew is the latest arrival at a register clock pin less the earliest at the
+same corner. In r17 sign-off the insertion delay is largest at SS (260.0 ps mean) and the skew at FF (29.3 ps), which
+is the block's ``clock_skew`` figure. In ``func`` and ``mbist`` the 1,178 ``clk`` registers on port paths stay within
+14.7 ps of the mean at FF and 14.1 ps at SS (the limit is 44.4 ps, 5% of the period), and the 53 ``reg_clk`` port
+registers within 2.2 ps. The clock-pin slew at TT is at most 28.0 ps (r17 sign-off).
 
 The Liberty views are timed with propagated clocks, from the clock pin through the block's own tree. Every arc counts
 from the ``clk`` or ``reg_clk`` pin. Clock-to-output, setup and hold therefore already contain the insertion delay, and
 the top must not add it again as a latency. Each clock pin also carries minimum and maximum clock-tree-path tables,
-measured from the pin with no driver and no derate. At a sharp input edge they give 190.8 and 298.1 ps for ``clk`` at SS
-and 109.8 and 165.9 ps at FF, and 71.3 and 79.3 ps for ``reg_clk`` at SS (r15 views). The maximum for ``clk`` comes from
-the SRAM clock pins, which hang one gate below the leaves, and not from the registers. The ``clk`` pin also carries a
-minimum period of 867.6 ps at SS and 560.9 ps at FF.
+measured from the pin with no driver and no derate. For a rising edge with no input slew they give 195.3 and 301.7 ps
+for ``clk`` at SS and 106.9 and 166.9 ps at FF, and 76.8 and 83.4 ps for ``reg_clk`` at SS (r17 views). The maximum for
+``clk`` comes from the SRAM clock pins, which hang one gate below the leaves, and not from the registers. The ``clk``
+pin also carries a minimum period of 867.5 ps at SS and 546.4 ps at FF (r17 views).
 
 The port budgets count from the mean arrival at the block's registers. The top should therefore bring the ``clk``
 edge to the block's pin earlier than to the neighbours' port registers by the block's mean insertion delay, and
 balance against that mean rather than against the maximum table. We suggest balancing at SS and checking FF, where
-the block's insertion is 55% of its SS value (141.8 against 258.4 ps, r15 sign-off). Any offset left between the
-block's mean and a neighbour's registers comes out of the port slack in the next section, whose thinnest margins are
-63.0 ps of setup on ``out_ready`` and ``dec_ready`` at SS and 18.2 ps of hold on the south inputs at FF. ``reg_clk``
-is asynchronous to ``clk`` and needs no balancing against it. Its ports have 2.5 ns each way.
+the block's insertion is 55% of its SS value (142.3 against 260.0 ps, r17 sign-off). Any offset left between the
+block's mean and a neighbour's registers comes out of the port slack in the next section, whose thinnest margins on
+``clk`` are 59.0 ps of setup on ``dec_ready`` at SS and 15.8 ps of hold on the south inputs at FF (r17 sign-off).
+``reg_clk`` is asynchronous to ``clk`` and needs no balancing against it. Its ports have 2.5 ns each way.
 
 Port timing
 -----------
@@ -301,7 +304,7 @@ On the hold side every input and output has a minimum delay of 0. An input may c
 no earlier, and an output holds its value until at least that arrival. Hold is checked at SS and FF with 8 ps of
 uncertainty.
 
-.. list-table:: Port budgets and worst port slack in ``func`` (slack in ps, r15 sign-off; ``mbist`` gives the same)
+.. list-table:: Port budgets and worst port slack in ``func`` (slack in ps, r17 sign-off; ``mbist`` gives the same)
    :header-rows: 1
 
    * - Ports
@@ -314,49 +317,49 @@ uncertainty.
      - ``clk``
      - 356 ps
      -
-     - +113.3
-     - +18.2
+     - +67.6
+     - +15.8
    * - ``in_ready``
      - ``clk``
      -
      - 400 ps
-     - +150.2
-     - +117.1
+     - +151.7
+     - +122.7
    * - ``out_*`` and ``dec_*`` outputs (north)
      - ``clk``
      -
      - 400 ps
-     - +154.3
-     - +53.4
+     - +163.7
+     - +56.6
    * - ``out_ready``, ``dec_ready``
      - ``clk``
      - 356 ps
      -
-     - +63.0
-     - +27.3
+     - +59.0
+     - +24.9
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 2.5 ns
      -
-     - +2,297.6
-     - +21.9
+     - +2,319.8
+     - +15.8
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      -
      - 2.5 ns
-     - +2,131.2
-     - +62.0
+     - +2,155.8
+     - +63.0
    * - ``test_scan_in``, ``test_scan_out``
      - ``clk`` (chains 0 to 6), ``reg_clk`` (chain 7)
      - as the functional inputs of the chain's clock
      - as the functional outputs of the chain's clock
-     - +234.1 in, +280.8 out
-     - +23.6 in, +55.4 out
+     - +255.3 in, +267.8 out
+     - +18.9 in, +56.6 out
    * - ``rst_n``, ``reg_rst_n``
      - asynchronous
      - 888.8 ps from the pin to the first synchronizer stage, no hold check
      -
-     - +762.2, +657.0
+     - +746.6, +719.2
      -
    * - ``test_mode``, ``test_scan_en``
      - static
@@ -367,7 +370,7 @@ uncertainty.
 
 In ``shift`` both clocks run at 10 ns and the ports keep the same budgets. ``test_mode`` then makes both reset pins
 reach the flops directly, and they are timed like the inputs of the clocks that they reach (356 ps on ``clk``, 2.5 ns
-on ``reg_clk``). Their hold slack in ``shift`` at FF is +108.3 ps for ``rst_n`` and +71.6 ps for ``reg_rst_n`` (r15
+on ``reg_clk``). Their hold slack in ``shift`` at FF is +114.6 ps for ``rst_n`` and +41.7 ps for ``reg_rst_n`` (r17
 sign-off).
 
 Resets
@@ -396,9 +399,9 @@ table only summarizes.
      - the first access after the port leaves reset is handled normally
 
 Both reset pins are asynchronous in functional use, and the top may drive them from any clean source. The Liberty
-views nevertheless give them setup and hold arcs against their clocks (for example a hold of about 161 ps on
-``rst_n`` at SS, r15 views), because the model writer leaves out the constraints' exceptions that end inside the
-block. Those arcs are not requirements in functional use.
+views nevertheless give them setup and hold arcs against their clocks (for example a hold of about 168 ps on
+``rst_n`` at SS with sharp edges, r17 views), because the model writer leaves out the constraints' exceptions that end
+inside the block. Those arcs are not requirements in functional use.
 
 Test
 ----
@@ -407,7 +410,7 @@ Every functional flop is an ``SDFH`` scan flop except the two flops of each of t
 chains are stitched by location in horizontal bands, south to north, and no chain changes clock. No lockup latch is
 needed.
 
-.. list-table:: Scan chains (r15 layout's chain record and r15 sign-off's scan shift run; pin heights in um)
+.. list-table:: Scan chains (r17 chain record and scan shift check, record ``closure``; pin heights in um, r17 views)
    :header-rows: 1
 
    * - Chain
@@ -474,9 +477,9 @@ delivers the complement of its scan-in stream when it is an odd number of flops 
 is even, as the last column shows. The top's test patterns must allow for it.
 
 The chains shift at 100 MHz on both clocks, with ``test_mode`` and ``test_scan_en`` high. A full load of the longest
-chain takes 1,154 cycles, 11.5 us. In ``shift`` sign-off finds +613.2 ps of setup at SS and +18.2 ps of hold at FF,
-and the project's scan shift check on the r15 layout passed a pattern through every chain of the final netlist at
-100 MHz with the polarity above.
+chain takes 1,154 cycles, 11.5 us. In ``shift`` r17 sign-off finds +627.2 ps of setup at SS and +15.8 ps of hold at
+FF, and the project's scan shift check in the clean build of r17 (record ``closure``) passed a pattern through every
+chain of the final netlist at 100 MHz with the polarity above.
 
 BIST runs from the register port, with ``test_mode`` and ``test_scan_en`` low. The registers and their fields are
 those of the interface note, sections Register port (west) and Memory BIST.
@@ -495,19 +498,19 @@ those of the interface note, sections Register port (west) and Memory BIST.
 Spare cells
 ~~~~~~~~~~~
 
-The r16 layout carries 20 groups of spare cells, five in the control region below its SRAM row, three in each lane
-slice and three in the input band, with 420 gates and flops and 40 tie cells in all (counted in the r16 layout). Their
-inputs are tied low and their outputs left open. Each spare flop is a ``SDFH`` clocked by ``clk`` and is not on a
-chain. A register that a metal-only fix builds from one is not scanned. The ``reg_clk`` domain has no spare flop.
-The r15 views have no spare cells. A metal-only fix follows the plan, section Spare cells.
+The r17 layout carries 20 groups of spare cells, five in the control region below its SRAM row, three in each lane
+slice and three in the input band, with 420 gates and flops and 40 tie cells in all (record ``spares``). Their inputs
+are tied low and their outputs left open. The 40 spare flops are ``SDFH`` cells clocked by ``clk`` and on no chain,
+so a register that a metal-only fix builds from one is not scanned. The ``reg_clk`` domain has no spare flop. The r17
+views contain the spare cells. A metal-only fix follows the plan, section Spare cells.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database and then reads the views back with the kit, one corner at a
-time. The last row of the table holds the results of that read-back.
+``make views`` builds every view from the final database and then reads each one back, one corner or mode at a time.
+The last row of the table holds the results of that read-back.
 
-.. list-table:: Hand-off views (r15 views, built from the r15 layout)
+.. list-table:: Hand-off views (r17 views, built from the r17 layout)
    :header-rows: 1
 
    * - View
@@ -519,7 +522,9 @@ time. The last row of the table holds the results of that read-back.
      - ``build/views/cbe.gds``
      - copied from the final layout's merged GDS whenever its content changes
      - all
-     - not read back by the views step. It is the same file that r15 sign-off judged for DRC and LVS.
+     - read by KLayout. It must hold one top cell ``cbe`` with the abstract's outline and an instance for every
+       component of the final DEF, vias aside. It gave the outline (0,0;324,81) and 109,771 instances against 109,771
+       components. It is the file, with the same checksum, that r17 sign-off judged for DRC and LVS.
    * - LEF
      - ``build/views/cbe.lef``
      - abstract of the final database, with every occupied layer obstructed over the outline and the M8 straps added
@@ -534,21 +539,21 @@ time. The last row of the table holds the results of that read-back.
        propagated clocks and no input drivers
      - SS, 0.63 V, 100 C, ``func``
      - read alone in a wrapper of the block's ports, with 5 fF loads and 5% cell derates. The clock-to-output of
-       ``dec_valid`` must agree with the netlist's within the larger of 2% and 5 ps. It gave 534.2 ps late and
-       447.8 ps early against 537.1 and 447.4 ps. Every port that the netlist times has its arc (541 of 570). The
+       ``dec_valid`` must agree with the netlist's within the larger of 2% and 5 ps. It gave 534.1 ps late and
+       443.6 ps early against 534.1 and 443.7 ps. Every port that the netlist times has its arc (541 of 570). The
        other 29 are the 11 ``reg_rdata`` bits that always read 0, the 16 unread ``reg_wdata`` bits, ``test_mode``
        and ``test_scan_en``.
    * - Liberty, fast
      - ``build/views/cbe_fast.lib``
      - as the slow view
      - FF, 0.77 V, 0 C, ``func``
-     - as the slow view, with 296.8 ps late and 249.9 ps early against 298.1 and 250.0 ps, and 541 of 570 ports
+     - as the slow view, with 295.0 ps late and 240.6 ps early against 296.3 and 240.8 ps, and 541 of 570 ports
        with their arcs
    * - Netlist
      - ``build/views/cbe.v``
      - copied from the final netlist whenever its content changes
      - all, scan chains stitched
-     - linked against each corner's Liberty, and its ports compared with the LEF pins. r15 sign-off proved the same
+     - linked against each corner's Liberty, and its ports compared with the LEF pins. r17 sign-off proved the final
        netlist equal to the RTL with ``test_scan_en`` low.
    * - SPEF, slow and fast
      - ``build/views/cbe_slow.spef``, ``cbe_fast.spef``
@@ -557,49 +562,70 @@ time. The last row of the table holds the results of that read-back.
      - read onto the netlist, where every net that has a load must carry parasitics. None was without.
    * - SDC by mode
      - ``build/views/cbe_func.sdc``, ``cbe_shift.sdc``, ``cbe_mbist.sdc``
-     - each mode's constraints read on the final database with the slow SPEF and written back, with the port budgets
-       tied to the register clock pin nearest the mean arrival
+     - each mode's constraints read by OpenROAD on the netlist view with the slow SPEF and written back, with the port
+       budgets tied to the register clock pin that OpenROAD finds nearest the mean arrival at SS
      - ``func``, ``shift``, ``mbist``
-     - not read back by the views step. Sign-off judged the source constraints of each mode.
+     - read with the netlist and the slow SPEF and compared with the source constraints read the same way. Both must
+       read with no object that matches nothing, and the view must give the same unconstrained endpoints, the worst
+       setup slack within 0.5 ps and the worst hold slack within 3 ps. The three views matched exactly, with 0, 3,523
+       and 791 unconstrained endpoints in ``func``, ``shift`` and ``mbist`` (see below).
    * - Drop maps
      - ``doc/ir/ir_final_VDD.png``, ``ir_final_VSS.png``
-     - drawn from the flow's drop analysis of the r15 layout with the virus activity
+     - drawn from the flow's drop analysis of the r17 layout with the virus activity
      - TT, virus workload
      - not a checked view. The maps before and after the grid fixes are ``ir_before_*`` (run r12) and
        ``ir_after_*`` (run r14).
    * - Read-back results
-     - ``build/views/check/slow.passed``, ``fast.passed``
-     - the PASS and FAIL lines of the read-back, with the ``dec_valid`` arrivals
-     - SS, FF
-     - every item of both corners passed (r15 views)
+     - ``build/views/check/slow.passed``, ``fast.passed``, ``gds.passed``, ``sdc_func.passed``, ``sdc_shift.passed``,
+       ``sdc_mbist.passed``
+     - the PASS and FAIL lines of the read-back, with the ``dec_valid`` arrivals and the counts that the SDC views
+       were compared on
+     - SS, FF, every mode
+     - every item passed (r17 views)
+
+The reference register of each constraint view is the one that OpenROAD finds at the mean arrival on the netlist
+view, so a level above that reads the views with OpenSTA finds the same. In ``func`` and ``mbist`` it is
+``gen_lane[2].u_lane.block[58]`` for ``clk``, and in ``shift`` ``u_store.buffer_q[2][3]``, with ``u_regs.wdata_q[14]``
+for ``reg_clk`` in every mode. These names must survive in any netlist that the top times. Sign-off picks its own
+reference at each corner. In ``shift`` the view's register lies 3.8 ps before the SS mean that r17 sign-off measures,
+which the 10 ns period of that mode leaves without effect.
+
+Note that OpenSTA passes no edge through a clock gate whose enable is held at 1 by case analysis. In ``shift`` the
+scan enable holds every clock gate open, so the registers and SRAMs behind the gates (the lanes, the lambda table and
+BIST among them) have no clock when a level above reads the views with OpenSTA. Their 3,523 endpoints, among them
+``test_scan_out[0]`` to ``test_scan_out[2]``, are then untimed. In ``mbist`` the BIST select register is held at 1,
+which holds BIST's own clock gate open, and the 791 endpoints of the BIST registers and the SRAM inputs that they
+drive are untimed in the same way (check_setup on the r17 views). Sign-off times all of them. In r17 sign-off
+``shift`` has +627.2 ps of setup at SS and the BIST paths into the SRAMs have +143.4 ps in ``mbist`` at SS.
 
 The Liberty views model ``func`` only. ``mbist`` differs from it only inside the block, but ``shift`` runs at 10 ns
-and selects the scan paths. The top should time ``shift`` on the netlist with its SPEF and the ``shift`` SDC.
-The read-back compares only the one clock-to-output arc of ``dec_valid`` against the netlist. Other arcs are checked
-for presence, not value.
+and selects the scan paths. The top should time ``shift`` on the netlist with its SPEF and the ``shift`` SDC, bearing
+in mind the untimed endpoints above. The read-back compares only the one clock-to-output arc of ``dec_valid`` against
+the netlist. Other arcs are checked for presence, not value.
 
 Estimates and unchecked items
 -----------------------------
 
 - The SRAMs have a typical timing and power view only. Sign-off derates their arcs by 10% each way at every corner,
-  and every path through an SRAM is an estimate. Their power (14.76 mW of the 42.04 mW, r15 sign-off) comes from
+  and every path through an SRAM is an estimate. Their power (14.75 mW of the 42.33 mW, r17 sign-off) comes from
   that view, which charges 1.345 pJ a clock edge, and the power and the IR drop are estimates too. The virus
   activity comes from a simulation without cell delays, which leaves glitch power out.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins, extracted no device, and took
   the SRAMs as black boxes with their LEF pins.
-- DRC ran the flow's deck on 60 of the die's 297 windows, as sign-off draws them for one run. Its 43,185 markers in
-  12 rules that stock blocks break too were not judged (r15 sign-off). What the other windows hold is the subject of
-  the DRC coverage record.
+- ASAP7 has no sign-off DRC deck, so sign-off runs the flow's deck on a draw of the die's windows. For r17 it ran on
+  the default draw and on further seeds, and its markers lay only in the rules that stock blocks break too, which are
+  not judged. The windows drawn and those never drawn are in the DRC coverage record.
 - The kit has no antenna rules, so antennas were not checked.
 - No capture mode is constrained (``test_mode`` high with ``test_scan_en`` low), and no test patterns or fault
   coverage have been produced. Scan is checked for shift only.
-- The Liberty views leave out the constraints' exceptions that end inside the block, which gives the reset pins arcs
-  that the block does not need (see Resets). The GDS and the SDC views are not read back.
-- The README lists further open points. Two mutants of sign-off's draw survive (BIST background bits and a reset value
-  that is always overwritten before it is read). In r15 sign-off the register-by-register comparison of the netlist with
-  the RTL followed twelve registers of the store and the resolver only through a retimed entry, while the equivalence
-  proof found the netlist equal to the RTL. The record of the register pairing fault gives the cause and the fix, and
-  the sign-off configuration no longer has the entry. The three-lane build is simulated only and was never laid out, and
-  the views are of the four-lane build. The clock chains hold about 1,150 flops against the 1,000 planned, and the cell
-  count is 35,561 against the 50,000 estimated. The specification gives no port budgets for ``shift``, so sign-off keeps
-  the functional ones there.
+- The Liberty views model ``func`` only, and leave out the constraints' exceptions that end inside the block, which
+  gives the reset pins arcs that the block does not need (see Resets). Read with OpenSTA, the ``shift`` and ``mbist``
+  constraint views leave the registers behind clock gates held open untimed (see Hand-off views).
+- The README lists further open points. One control mutant of sign-off's draw survives (a reset value of the nC
+  resolver that is always overwritten before it is read, r17 sign-off), and a second draw leaves a few more in
+  control logic. The BIST backgrounds write bits of equal parity alike, so a coupling between two such bits of one
+  word is not found. The three-lane build is simulated only and was never laid out, and the views are of the
+  four-lane build. The clock chains hold about 1,150 flops against the 1,000 planned, and the cell count after
+  synthesis is 35,642 against the 50,000 estimated (r17, record ``closure``). The specification gives no port
+  budgets for ``shift``, so sign-off keeps the functional ones there. The views carry the place-and-route tool's own
+  header line.
