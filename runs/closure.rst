@@ -52,9 +52,12 @@ build in which the DRC draws ran: the final DEF has the same checksum, and KLayo
    * - Utilization after global placement / after layout
      - 53.04% / 54.8%
      - 53.21% / 54.9%
-   * - Clock skew, latency at SS, clock-pin slew
-     - 25.9 ps, 258 ps, 26.2 ps
-     - 29.3 ps, 260 ps, 28.0 ps
+   * - Clock skew at SS / FF
+     - 25.9 ps / 22.5 ps
+     - 28.0 ps / 29.3 ps
+   * - Mean clock latency at SS, clock-pin slew
+     - 258 ps, 26.2 ps
+     - 260 ps, 28.0 ps
    * - ``rtl`` compare points on random cycles
      - 39, with a ``[[retimed]]`` entry
      - 0, no entry
