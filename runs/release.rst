@@ -48,3 +48,18 @@ The first read-back of the SDC views failed in ``shift``: 3,687 unconstrained en
 passes the clock through a clock gate held open by the scan enable, and the register it found at the mean clock
 arrival was a lane register behind such a gate. OpenSTA passes no edge there, so a level above that reads the view
 loses that reference. The views are now resolved by OpenROAD on the netlist view, and all three match.
+
+Rebuild of the tag
+------------------
+
+``make signoff`` from a clean checkout of the tag ``v1.0`` (commit ``f83e9d5``), in the workspace so that ``lock``
+compares the locked limits, took 26 minutes and gave:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   make signoff passed: SIGNOFF PASS and check_floorplan  placed-checks  equivalence-final  scan-shift
+   fourstate-rtl  fourstate-final  slvt-share
+
+Its final DEF has the same checksum as that of ``2a3cbe1``, and the ``record`` check matched all 17 recorded figures.

@@ -56,7 +56,9 @@ Release 1.0 is the commit tagged `v1.0`. Its layout is the one signed off:
   empty and the recorded figures matched (record [runs/release.rst](runs/release.rst)).
 - The commits from `2a3cbe1` to the tag change documents, run records and the scripts that write and read back the
   hand-off views; no input of synthesis or of the layout changed. `make signoff` from a clean checkout of the tag
-  rebuilds the same layout, and its `record` check holds the figures to `runs/signoff.csv`.
+  rebuilt the same layout (the same DEF checksum) and gave SIGNOFF PASS, 29 checks passed, with the `record` check
+  holding its figures to `runs/signoff.csv` and every project check passing (record
+  [runs/release.rst](runs/release.rst), section Rebuild of the tag).
 
 The hand-off views are built by `make views` from that build into `build/views`, and each is read back:
 
