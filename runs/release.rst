@@ -62,4 +62,5 @@ compares the locked limits, took 26 minutes and gave:
    make signoff passed: SIGNOFF PASS and check_floorplan  placed-checks  equivalence-final  scan-shift
    fourstate-rtl  fourstate-final  slvt-share
 
-Its final DEF has the same checksum as that of ``2a3cbe1``, and the ``record`` check matched all 17 recorded figures.
+Its final DEF has the same checksum as that of ``2a3cbe1``, and the ``record`` check held the run to the 17 figures of
+``runs/signoff.csv`` (19 of 19 items).
