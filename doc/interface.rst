@@ -202,6 +202,17 @@ QP are unspecified until the next slice starts, and the above-row counts of its 
 Values outside the ranges in the table above (``in_slice_qp`` above 51, ``in_mb_x`` above 511) give unspecified
 lengths. Columns 480 to 511 are addressed like the others.
 
+Disabling skip
+~~~~~~~~~~~~~~
+
+While ``CTRL.SKIP_DIS`` is set, every skip candidate (``in_kind`` 2 in a P or B slice) is disqualified: it takes part
+in the compare with the cost 2^34-1, as an erroneous candidate does, but no ``STATUS`` bit is set. Its length is formed
+as usual, so nothing else changes. A macroblock whose candidates are all skip therefore ends with a tie at 2^34-1,
+which goes to the lowest candidate ID. That candidate's decision carries ``dec_cost`` 2^34-1 and ``dec_bits`` equal to
+its ``in_hdr_bits``, and its 104 words of zeros are streamed. It counts as a skip winner, so the skip run grows by one
+and its coefficient counts are zero, and the lengths of the macroblocks that follow stay exact. A skip candidate in an
+I slice is an ``ERR_KIND`` error whatever ``SKIP_DIS`` holds.
+
 Winner stream (north)
 ---------------------
 
@@ -338,13 +349,13 @@ start the next access once ``reg_ack`` is low. An access takes about six ``reg_c
    * - 0x0000
      - ``ID``
      - RO
-     - 0x43424501
-     - Block and version
+     - 0x43424502
+     - Block and revision (0x43424501 in release 1.0)
    * - 0x0001
      - ``CTRL``
      - RW
      - 0x00000001
-     - [0] ``IN_EN``, input enable
+     - [0] ``IN_EN``, input enable; [1] ``SKIP_DIS``, skip candidates disqualified (from release 1.1)
    * - 0x0002
      - ``STATUS``
      - RO, W1C
@@ -394,6 +405,12 @@ Requests that meet
      - the bit stays set
    * - ``LAMBDA`` write while macroblocks are in flight
      - order free: each candidate takes the value held when its cost is formed; write between pictures
+   * - ``CTRL.SKIP_DIS`` write while macroblocks are in flight
+     - order free: each skip candidate takes the value held when its cost is formed, which is after its last beat is
+       accepted and before its macroblock's decision is offered. Candidates form their costs in the order they
+       arrived, so within a macroblock the new value applies from one candidate on. A candidate whose decision was
+       offered before ``reg_req`` rose takes the old value, and one whose last beat is accepted after ``reg_ack`` rose
+       takes the new one. Write between pictures
    * - ``LAMBDA`` or ``CTRL`` write while BIST runs
      - performed; BIST touches no register but ``BIST`` and ``BIST_FAIL``
    * - ``BIST.START`` while not idle, or while running
@@ -417,10 +434,12 @@ Resets in mid-traffic
      - ``in_ready``, ``out_valid`` and ``dec_valid`` fall when the core enters reset. Macroblocks in flight, held
        decisions and streams are lost. ``CTRL``, ``STATUS``, ``LAMBDA`` and BIST state return to their reset values.
        The register handshake is not reset: an access already performed is acknowledged, with the value read before
-       the reset, and a request made while the core is in reset is performed after it.
+       the reset, and a request made while the core is in reset is performed after it. ``SKIP_DIS`` is cleared
+       with the rest of ``CTRL``.
    * - ``reg_rst_n`` alone
      - ``reg_ack`` falls and the core sees no request. An access in flight is performed completely or not at all. The
-       core and its registers keep running.
+       core and its registers keep running, and ``CTRL`` keeps ``SKIP_DIS`` (a ``CTRL`` write in flight either sets
+       both fields or neither).
    * - first cycle after a reset
      - the first beat, word or access is handled normally; ``in_ready`` rises at the first ``clk`` edge after the core
        leaves reset (with ``IN_EN`` at its reset value).
