@@ -40,8 +40,11 @@ set logic_cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { [$master getType] == "CORE_SPACER" } {
+    continue
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  if { [$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} } {
+  if { [$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP} } {
     continue
   }
   incr logic_cells
@@ -49,8 +52,11 @@ foreach inst [$block getInsts] {
     incr slvt_cells
   }
 }
+# After global placement 53% +-1; a final layout is held to its own figure with CHECK_UTILIZATION
+lassign [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : {53.0 1.0}}] target tolerance
 set utilization [expr {100.0 * $cell_area / $core_area}]
-verdict [expr {abs($utilization - 53.0) <= 1.0}] utilization [format "%.2f%% (53 +-1)" $utilization]
+verdict [expr {abs($utilization - $target) <= $tolerance}] utilization \
+  [format "%.2f%% (%s +-%s)" $utilization $target $tolerance]
 
 # THRESHOLD VOLTAGE
 set slvt_share [expr {100.0 * $slvt_cells / max(1, $logic_cells)}]
@@ -255,9 +261,16 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if { !$supply && $wire != "NULL" } {
-    foreach shape [$wire getShapes] {
-      if { ![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9} } {
-        lappend high [$net getName]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { ![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9} } {
+          lappend high [$net getName]
+        }
       }
     }
   }
@@ -424,6 +437,22 @@ set spare_cells 0
 set spare_flops 0
 set spare_faults {}
 set spare_groups [dict create]
+
+# An ECO's mapping report (SPARES_USED) lists the spares it took. Those drive loads from inputs off the ties, but a
+# flop's scan pins stay tied.
+set spares_used [dict create]
+if { [info exists ::env(SPARES_USED)] } {
+  set report [open $::env(SPARES_USED)]
+  while { [gets $report line] >= 0 } {
+    if { [regexp {^cell (spare_\S+) } $line -> name] } {
+      dict set spares_used $name 0
+    }
+  }
+  close $report
+  if { [dict size $spares_used] == 0 } {
+    verdict 0 spare_cells "no spare cell listed in $::env(SPARES_USED)"
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![string match spare_* $name] } {
@@ -442,6 +471,10 @@ foreach inst [$block getInsts] {
       lappend spare_faults "$name is on scan chain [dict get $on_chain $inst]"
     }
   }
+  set used [dict exists $spares_used $name]
+  if { $used } {
+    dict set spares_used $name 1
+  }
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
@@ -449,8 +482,11 @@ foreach inst [$block getInsts] {
     }
     set net [$iterm getNet]
     if { [$iterm isOutputSignal] } {
-      if { $net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      set loaded [expr {$net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+      if { $loaded && !$used } {
         lappend spare_faults "$name/$pin drives a load"
+      } elseif { !$loaded && $used } {
+        lappend spare_faults "$name/$pin is used but drives nothing"
       }
     } elseif { $pin == "CLK" } {
       if { $net == "NULL" || [clock_port $iterm] != "clk" } {
@@ -465,18 +501,26 @@ foreach inst [$block getInsts] {
           }
         }
       }
-      if { !$tied } {
+      if { !$tied && (!$used || $pin in {SE SI}) } {
         lappend spare_faults "$name/$pin is not tied low"
+      } elseif { $tied && $used && $pin ni {SE SI} } {
+        lappend spare_faults "$name/$pin is used but still tied low"
       }
     }
+  }
+}
+dict for {name found} $spares_used {
+  if { !$found } {
+    lappend spare_faults "$name is listed as used but is no spare"
   }
 }
 set places [lsort -unique [lmap key [dict keys $spare_groups] {lindex $key 0}]]
 set spare_share [expr {100.0 * $spare_cells / max(1, $logic_cells - $spare_cells)}]
 verdict [expr {$spare_share >= 0.8 && $spare_share <= 1.5 && $spare_flops > 0 && [llength $spare_faults] == 0
                && $places == {band control lane0 lane1 lane2 lane3}}] spare_cells \
-  [format "%d spare cells (%.2f%% of the others, 0.8 to 1.5), %d flops, %d groups in %s %s" $spare_cells \
-    $spare_share $spare_flops [dict size $spare_groups] $places [lrange $spare_faults 0 3]]
+  [format "%d spare cells (%.2f%% of the others, 0.8 to 1.5), %d flops, %d groups in %s, %d used and %d left %s" \
+    $spare_cells $spare_share $spare_flops [dict size $spare_groups] $places [dict size $spares_used] \
+    [expr {$spare_cells - [dict size $spares_used]}] [lrange $spare_faults 0 3]]
 
 puts "check_floorplan: $passed passed, $failed failed"
 if { $failed } {
