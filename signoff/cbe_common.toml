@@ -1,0 +1,250 @@
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cbe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cbe_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cbe_mbist.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["test_scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement; only the scan enable selects what was inserted, so test_mode, which the RTL has, stays free"
+
+# PORTS IN SHIFT
+# The locked budgets name func and mbist only, so shift keeps the functional budgets at its 10 ns clock
+[[timing.port]]
+name = ["in_*", "out_*", "dec_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Scan chains take the budgets of their clock's functional ports: chains 0 to 6 on clk, chain 7 on reg_clk
+[[timing.port]]
+name = ["test_scan_in[0]", "test_scan_in[1]", "test_scan_in[2]", "test_scan_in[3]", "test_scan_in[4]", "test_scan_in[5]", "test_scan_in[6]", "test_scan_out[0]", "test_scan_out[1]", "test_scan_out[2]", "test_scan_out[3]", "test_scan_out[4]", "test_scan_out[5]", "test_scan_out[6]"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["test_scan_in[7]", "test_scan_out[7]"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# CROSSINGS
+# clk and reg_clk are asynchronous and meet only in the register port's four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q", "u_regs.ack_core"]
+reason = "register request into clk and core acknowledge back into reg_clk, each through a cbe_sync pair"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.write_q", "u_regs.address_q", "u_regs.wdata_q"]
+to = ["u_regs.access_write", "u_regs.access_address", "u_regs.access_wdata"]
+reason = "write flag, address and data are loaded in clk only on the synchronized request, and the host holds them until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+to = ["u_regs.rdata_q"]
+reason = "read data are loaded in reg_clk only on the synchronized acknowledge, and the core holds them until the request falls"
+
+# Resets assert and release through their own domain's synchronizer. test_mode is held low in func and mbist.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.meta_q"]
+modes = ["func", "mbist"]
+reason = "core reset pin, sampled by clk through u_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.meta_q", "u_reg_rst_core_sync.meta_q"]
+modes = ["func", "mbist"]
+reason = "register port reset pin, sampled by reg_clk through u_reg_rst_sync and by clk through u_reg_rst_core_sync for the core side of the handshake"
+
+# In shift, test_mode selects the reset pins in place of the synchronizers, so they reach the flops directly
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypass: the tester drives both reset pins, timed to their clocks, and holds them while it shifts, when the scan enable takes every scanned flop's data from its chain"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[16]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "no register has a field above bit 15 but ID, whose upper half 0x4342 has these bits at zero, so they always read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register has a field above bit 15, so the upper half of the write data is ignored"
+
+# SUPPLY FEED POINTS
+# Points on the M9 straps under each 16 um bump pad, as the flow's drop map writes them (feed_points.toml)
+# for the die of 324.000 x 81.000 um. They move with the outline, so they are written again whenever it changes.
+[power]
+sources.VDD = [
+  ["M9", 59.911, 8.500],
+  ["M9", 59.911, 12.000],
+  ["M9", 59.911, 15.500],
+  ["M9", 59.911, 19.000],
+  ["M9", 59.911, 22.500],
+  ["M9", 68.244, 8.500],
+  ["M9", 68.244, 12.000],
+  ["M9", 68.244, 15.500],
+  ["M9", 68.244, 19.000],
+  ["M9", 68.244, 22.500],
+  ["M9", 159.907, 8.500],
+  ["M9", 159.907, 12.000],
+  ["M9", 159.907, 15.500],
+  ["M9", 159.907, 19.000],
+  ["M9", 159.907, 22.500],
+  ["M9", 168.240, 8.500],
+  ["M9", 168.240, 12.000],
+  ["M9", 168.240, 15.500],
+  ["M9", 168.240, 19.000],
+  ["M9", 168.240, 22.500],
+  ["M9", 259.903, 8.500],
+  ["M9", 259.903, 12.000],
+  ["M9", 259.903, 15.500],
+  ["M9", 259.903, 19.000],
+  ["M9", 259.903, 22.500],
+  ["M9", 268.236, 8.500],
+  ["M9", 268.236, 12.000],
+  ["M9", 268.236, 15.500],
+  ["M9", 268.236, 19.000],
+  ["M9", 268.236, 22.500],
+  ["M9", 18.246, 58.500],
+  ["M9", 18.246, 62.000],
+  ["M9", 18.246, 65.500],
+  ["M9", 18.246, 69.000],
+  ["M9", 18.246, 72.500],
+  ["M9", 9.913, 58.500],
+  ["M9", 9.913, 62.000],
+  ["M9", 9.913, 65.500],
+  ["M9", 9.913, 69.000],
+  ["M9", 9.913, 72.500],
+  ["M9", 109.909, 58.500],
+  ["M9", 109.909, 62.000],
+  ["M9", 109.909, 65.500],
+  ["M9", 109.909, 69.000],
+  ["M9", 109.909, 72.500],
+  ["M9", 118.242, 58.500],
+  ["M9", 118.242, 62.000],
+  ["M9", 118.242, 65.500],
+  ["M9", 118.242, 69.000],
+  ["M9", 118.242, 72.500],
+  ["M9", 209.905, 58.500],
+  ["M9", 209.905, 62.000],
+  ["M9", 209.905, 65.500],
+  ["M9", 209.905, 69.000],
+  ["M9", 209.905, 72.500],
+  ["M9", 218.238, 58.500],
+  ["M9", 218.238, 62.000],
+  ["M9", 218.238, 65.500],
+  ["M9", 218.238, 69.000],
+  ["M9", 218.238, 72.500],
+  ["M9", 309.901, 58.500],
+  ["M9", 309.901, 62.000],
+  ["M9", 309.901, 65.500],
+  ["M9", 309.901, 69.000],
+  ["M9", 309.901, 72.500],
+  ["M9", 318.234, 58.500],
+  ["M9", 318.234, 62.000],
+  ["M9", 318.234, 65.500],
+  ["M9", 318.234, 69.000],
+  ["M9", 318.234, 72.500],
+]
+sources.VSS = [
+  ["M9", 14.083, 8.500],
+  ["M9", 14.083, 12.000],
+  ["M9", 14.083, 15.500],
+  ["M9", 14.083, 19.000],
+  ["M9", 14.083, 22.500],
+  ["M9", 5.750, 8.500],
+  ["M9", 5.750, 12.000],
+  ["M9", 5.750, 15.500],
+  ["M9", 5.750, 19.000],
+  ["M9", 5.750, 22.500],
+  ["M9", 105.746, 8.500],
+  ["M9", 105.746, 12.000],
+  ["M9", 105.746, 15.500],
+  ["M9", 105.746, 19.000],
+  ["M9", 105.746, 22.500],
+  ["M9", 114.079, 8.500],
+  ["M9", 114.079, 12.000],
+  ["M9", 114.079, 15.500],
+  ["M9", 114.079, 19.000],
+  ["M9", 114.079, 22.500],
+  ["M9", 205.742, 8.500],
+  ["M9", 205.742, 12.000],
+  ["M9", 205.742, 15.500],
+  ["M9", 205.742, 19.000],
+  ["M9", 205.742, 22.500],
+  ["M9", 214.075, 8.500],
+  ["M9", 214.075, 12.000],
+  ["M9", 214.075, 15.500],
+  ["M9", 214.075, 19.000],
+  ["M9", 214.075, 22.500],
+  ["M9", 305.738, 8.500],
+  ["M9", 305.738, 12.000],
+  ["M9", 305.738, 15.500],
+  ["M9", 305.738, 19.000],
+  ["M9", 305.738, 22.500],
+  ["M9", 314.071, 8.500],
+  ["M9", 314.071, 12.000],
+  ["M9", 314.071, 15.500],
+  ["M9", 314.071, 19.000],
+  ["M9", 314.071, 22.500],
+  ["M9", 55.748, 58.500],
+  ["M9", 55.748, 62.000],
+  ["M9", 55.748, 65.500],
+  ["M9", 55.748, 69.000],
+  ["M9", 55.748, 72.500],
+  ["M9", 64.081, 58.500],
+  ["M9", 64.081, 62.000],
+  ["M9", 64.081, 65.500],
+  ["M9", 64.081, 69.000],
+  ["M9", 64.081, 72.500],
+  ["M9", 155.744, 58.500],
+  ["M9", 155.744, 62.000],
+  ["M9", 155.744, 65.500],
+  ["M9", 155.744, 69.000],
+  ["M9", 155.744, 72.500],
+  ["M9", 164.077, 58.500],
+  ["M9", 164.077, 62.000],
+  ["M9", 164.077, 65.500],
+  ["M9", 164.077, 69.000],
+  ["M9", 164.077, 72.500],
+  ["M9", 255.740, 58.500],
+  ["M9", 255.740, 62.000],
+  ["M9", 255.740, 65.500],
+  ["M9", 255.740, 69.000],
+  ["M9", 255.740, 72.500],
+  ["M9", 264.073, 58.500],
+  ["M9", 264.073, 62.000],
+  ["M9", 264.073, 65.500],
+  ["M9", 264.073, 69.000],
+  ["M9", 264.073, 72.500],
+]
