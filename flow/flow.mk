@@ -46,8 +46,10 @@ IMAGE_DEF ?= $(FLOW_RESULTS)/3_place.def
 # constraints source nor its own settings and hooks, so the constraint copy ends with their checksums, and a change
 # to any of them also redoes every stage.
 FLOW_REPORT_SCRIPTS := images.tcl ir_map.tcl mode_timing.tcl netlist.tcl views.tcl check_views.tcl
+FLOW_ECO_SCRIPTS    := eco1.tcl eco1_paths.tcl
 FLOW_SOURCES := $(filter-out $(SDC),$(wildcard $(PROJECT_ROOT)/constraints/*.sdc)) $(FLOW_CONFIG) \
-  $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_REPORT_SCRIPTS)),$(wildcard $(PROJECT_ROOT)/flow/*.tcl))
+  $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_REPORT_SCRIPTS) $(FLOW_ECO_SCRIPTS)), \
+  $(wildcard $(PROJECT_ROOT)/flow/*.tcl))
 FLOW_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
@@ -220,3 +222,45 @@ ir_map:
 
 clean_flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# ECO 1
+# A metal-only change on the released layout, in a flow variant of its own. The stage is redone when the released
+# DEF, the ECO script or the flow's settings change in content.
+ECO1_RESULTS := $(FLOW_WORK)/results/asap7/cbe/eco1
+ECO1_INPUTS  := $(ECO1_RESULTS)/eco1.inputs
+ECO1_ORFS     = $(ORFS) FLOW_VARIANT=eco1
+
+.PHONY: eco1 $(ECO1_INPUTS).new
+eco1: $(ECO1_RESULTS)/6_final.gds
+
+$(ECO1_INPUTS).new: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(ECO1_RESULTS)
+	cd $(PROJECT_ROOT) && sha256sum $(FLOW_RESULTS)/6_final.def flow/eco1.tcl $(patsubst $(PROJECT_ROOT)/%,%,$(FLOW_SOURCES)) \
+	  | sed 's| .*/| |' > $@
+
+$(ECO1_INPUTS): $(ECO1_INPUTS).new
+	cmp -s $< $@ || cp $< $@
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_INPUTS)
+	$(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 \
+	  ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_START_SDC=$(FLOW_RESULTS)/6_final.sdc
+
+$(ECO1_RESULTS)/6_final.def: $(ECO1_RESULTS)/6_1_fill.odb
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
+	$(ECO1_ORFS) do-6_report
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.def
+	$(ECO1_ORFS) do-gds
+
+# Setup and hold at the registers that the ECO changed and through the cells it used, before and after, per mode
+ECO1_PATHS_DIR := $(FLOW_WORK)/reports/asap7/cbe/eco1
+.PHONY: eco1_paths
+eco1_paths:
+	for layout in base eco1; do \
+	  for sdc in $(MODE_SDCS); do \
+	    mode=$$(basename $$sdc .sdc); \
+	    $(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco1_paths.tcl RUN_LOG_NAME_STEM=eco1_paths_$${layout}_$$mode \
+	      PATHS_ODB=$(FLOW_WORK)/results/asap7/cbe/$$layout/6_final.odb MODE_SDC=$$sdc \
+	      PATHS_REPORT=$(ECO1_PATHS_DIR)/paths_$${layout}_$$mode.tsv || exit 1; \
+	  done; \
+	done
