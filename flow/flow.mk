@@ -32,8 +32,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   -o $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil -o check-klayout
 
-.PHONY: floorplan place cts grt route finish layout_stages view_files check_views ir_map check_floorplan \
-  mode_timing images clean_flow
+.PHONY: floorplan place cts grt route finish layout_stages view_files check_views ir_map ir_map_signoff \
+  check_floorplan mode_timing images clean_flow
 
 # The placed design after global placement (scan flops in, chains stitched) is what the floorplan check holds
 CHECK_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
@@ -218,6 +218,20 @@ ir_map:
 	for net in VDD VSS; do \
 	  python3 $(PROJECT_ROOT)/flow/ir_picture.py $(IR_STEM)_$$net.csv $(IR_STEM)_$$net.png --rail $$net \
 	    --die $$width $$height --scale $$(echo "$$virus $$power" | awk '{print $$1 / $$2}') || exit 1; \
+	done
+
+# The same pictures from sign-off's own solution of the released layout, so that the legend gives sign-off's figure.
+# SIGNOFF_IR is the ir folder of a sign-off run, which solves the drop at the power check's instance powers.
+SIGNOFF_IR ?= $(PROJECT_ROOT)/build/signoff/cbe/ir
+IR_MAP_DEF ?= $(FLOW_RESULTS)/6_final.def
+ir_map_signoff:
+	mkdir -p $(FLOW_REPORTS)
+	set -- $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' \
+	  $(IR_MAP_DEF)); \
+	[ $$# -eq 2 ] || { echo "no die area in $(IR_MAP_DEF)"; exit 1; }; \
+	for net in VDD VSS; do \
+	  python3 $(PROJECT_ROOT)/flow/ir_picture.py $(SIGNOFF_IR)/$$net.voltage.csv $(FLOW_REPORTS)/ir_signoff_$$net.png \
+	    --rail $$net --die $$1 $$2 || exit 1; \
 	done
 
 clean_flow:

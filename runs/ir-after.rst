@@ -198,7 +198,41 @@ map and with sign-off's own simulation of the virus in its ``ir`` check:
      - 6.77 mV (0.97%) at (21.7, 68.0) um
      - 5.41 mV (0.77%)
 
-Sign-off's power for the r15 layout is 42.04 mW, and the whole sign-off run passed on it (``signoff-final``). The
-maps ``doc/ir/ir_final_VDD.png`` and ``ir_final_VSS.png`` were drawn again for the released layout of run r17, from
-the flow's analysis with the activity of the release sign-off run: 7.36 mV (1.05%) on VDD at (209.2, 9.4) um and
-5.86 mV (0.84%) on VSS at the clock root, where sign-off reads 1.00% and 0.73% at 42.33 mW (record ``closure``).
+Sign-off's power for the r15 layout is 42.04 mW, and the whole sign-off run passed on it (``signoff-final``).
+
+Maps of the released layout
+---------------------------
+
+The maps ``doc/ir/ir_final_VDD.png`` and ``ir_final_VSS.png`` were first drawn for the released layout of run r17
+from the flow's analysis (``make ir_map``) with the activity of the release sign-off run. Their legends read 7.36 mV
+(1.05%) on VDD at (209.2, 9.4) um and 5.86 mV (0.84%) on VSS at the clock root, where sign-off's ``ir`` check reads
+1.00% and 0.73% on the same layout. The two analyses differ as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - flow map (``flow/ir_map.tcl``)
+     - sign-off ``ir``
+   * - tool and database
+     - the router's drop analysis on the flow's database
+     - sign-off's own solver on its own copy of the layout
+   * - power
+     - the router's power report with the release run's activity: 42.83 mW
+     - the instance powers of sign-off's ``power`` check: 42.33 mW
+   * - feed
+     - one point at each of the 70 places on the M9 straps
+     - a 2 um square on M9 at each of the same places
+   * - corner, SRAM power, layer resistance
+     - TT, 14.8 mW, the kit's values with M8 and M9 from ``flow/rc.tcl``
+     - TT, 14.75 mW, the same values a square
+
+The 0.5 mW of extra power is all switching power, and it is larger at the worst point (``_2445_`` draws 4.29 uW in the
+flow's report and 4.03 uW in sign-off's). Scaling the flow's map by the total power alone brings it to 7.27 mV and
+5.79 mV, so about 4% of the VDD difference and 13% of the VSS one lie in the feed model and the solver, which we did
+not separate further.
+
+The maps are now drawn from sign-off's own solution: ``make -f flow/flow.mk ir_map_signoff`` draws the voltage files
+of a sign-off run's ``ir`` folder (``SIGNOFF_IR``) with the die from the final DEF. The committed ``ir_final`` maps come
+from the release run of r17 (record ``release``) and read 6.99 mV (1.00%) on VDD at (208.9, 9.4) um and 5.12 mV
+(0.73%) on VSS at the clock root, equal to that run's ``ir`` figures.
