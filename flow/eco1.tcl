@@ -224,6 +224,29 @@ proc hold_net { net } {
   return $wire
 }
 
+# A held wire's line ends get no keep-out from the router, so a neighbour that the check pass below had to move is
+# guarded: its wire on the layers with line-end keep-outs, widened by the largest keep-out extension, is blocked for
+# the touched nets while they are routed.
+set guarded {net2268}
+set guard_width [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
+set guards {}
+foreach name $guarded {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [[eco_net $name] getWire]
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { ![$shape isVia] && [[$shape getTechLayer] getName] in {M2 M3 M5} } {
+        lappend guards [odb::dbObstruction_create $block [$shape getTechLayer] \
+          [expr {[$shape xMin] - $guard_width}] [expr {[$shape yMin] - $guard_width}] \
+          [expr {[$shape xMax] + $guard_width}] [expr {[$shape yMax] + $guard_width}]]
+      }
+    }
+  }
+}
+
 set held {}
 foreach net [$block getNets] {
   if { ![dict exists $::touched [$net getName]] && ![$net isSpecial] && [$net getWire] != "NULL" } {
@@ -239,6 +262,40 @@ foreach {net wire} $held {
   $net destroySWires
   $net clearSpecial
   $wire attach $net
+}
+foreach guard $guards {
+  odb::dbObstruction_destroy $guard
+}
+
+proc wire_signature { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return ""
+  }
+  set box [$wire getBBox]
+  return [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if { ![dict exists $::touched [$net getName]] && ![$net isSpecial] } {
+    dict set signatures [$net getName] [wire_signature $net]
+  }
+}
+
+# The router does not apply every line-end rule to held wiring, so a second pass checks the whole layout as it now
+# stands and repairs what it finds
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/eco1_route_check_drc.rpt -verbose 1
+
+# The check pass must leave every other net as released
+set moved {}
+dict for {name signature} $signatures {
+  if { [wire_signature [$block findNet $name]] != $signature } {
+    lappend moved $name
+  }
+}
+if { [llength $moved] } {
+  utl::error FLW 978 "ECO: the check pass moved nets that the ECO does not touch: $moved"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
 
