@@ -15,13 +15,15 @@ PLACED_DEF  := $(FLOW_RESULTS)/3_place.def
 
 help:
 	@echo "make test       CI: model, lint, bench, unit benches, the bench at three lanes, sign-off's function checks,"
-	@echo "                synthesis and its proof, the flow through placement with its checks, early sign-off"
+	@echo "                synthesis and its proof, the flow through placement with its checks, early sign-off,"
+	@echo "                and sign-off's lock, design and bench checks of ECO 1"
 	@echo "make unit       unit benches in both simulators"
 	@echo "make lanes3     the top-level bench at LANES = 3"
 	@echo "make layout     synthesis and every stage to the final layout, each redone only when its inputs change"
+	@echo "make eco1-layout  the patched copy of release 1.1, its synthesis and proof, and the ECO on the released layout"
 	@echo "make views      hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into build/views, read back"
-	@echo "make signoff    rebuild from a clean build folder to GDS and run sign-off and the project's checks"
-	@echo "                (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)"
+	@echo "make signoff    rebuild from a clean build folder to GDS, then ECO 1 on that layout, and run sign-off and"
+	@echo "                the project's checks on both (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)"
 
 # MODEL
 model-test:
@@ -79,7 +81,7 @@ early: place
 
 # CONTINUOUS INTEGRATION
 test: model-test lint bench lanes3 unit function synth equivalence placed-checks check_floorplan equivalence-layout \
-  early scan-shift-placed fourstate-rtl
+  early scan-shift-placed fourstate-rtl eco1-function
 
 # LAYOUT
 layout: synth
@@ -97,7 +99,7 @@ views: layout
 # reads it through build/eco1/design.json, whose paths lead into the copy.
 ECO1_DIR     := build/eco1
 ECO1_SRC     := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/rtl.patch
+ECO1_PATCHES := eco/rtl.patch eco/bench.patch
 ECO1_SIGNOFF := signoff/cbe_eco1.toml
 
 .PHONY: eco1-source eco1-synth eco1-function
@@ -158,14 +160,15 @@ eco1-scan-shift:
 eco1-fourstate-rtl:
 	$(MAKE) --no-print-directory -C $(ECO1_SRC) fourstate-rtl
 
+# The patched copy's own four-state bench, on the ECO layout's netlist
 eco1-fourstate:
-	bash tools/fourstate.sh $(ECO1_DEF) $(CHECKS_OUT)/eco1_fourstate
+	bash $(ECO1_SRC)/tools/fourstate.sh $(abspath $(ECO1_DEF)) $(abspath $(CHECKS_OUT))/eco1_fourstate
 
 eco1-slvt-share:
 	tclsh scripts/slvt_share.tcl $(ECO1_DEF)
 
 # The ECO stage and the timing at the cells it used, before and after
-eco1-layout: eco1-synth
+eco1-layout: layout eco1-synth
 	$(MAKE) --no-print-directory -f flow/flow.mk eco1 eco1_paths
 
 # A clean build folder: the synthesized netlist, every stage of the layout and the ECO are made again
