@@ -189,3 +189,30 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 53.21% after global placement, 54.9% final
      - ``closure``, ``drc-coverage``, ``release``
+   * - r18, ECO 1 on the r17 layout, touched nets routed alone (attempt 1, ``build/flow``, variant ``eco1``)
+     - ECO routed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0, but 30 nets changed
+     - 54.9% final
+     - ``eco1``
+   * - r18, ECO 1 with every other net held (attempt 2)
+     - ECO routed, sign-off without the function checks
+     - +32.8 (sign-off)
+     - 0
+     - +15.8 (sign-off)
+     - 0
+     - 3 (sign-off ``routing``, M5 keep-out)
+     - 54.9% final
+     - ``eco1``
+   * - r18, ECO 1 held and checked, ``net2268`` guarded (attempts 3 and 4)
+     - ECO routed, sign-off ``routing``, ``frozen``, drc seeds, function checks
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 54.9% final
+     - ``eco1``
