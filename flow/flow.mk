@@ -46,7 +46,7 @@ IMAGE_DEF ?= $(FLOW_RESULTS)/3_place.def
 # constraints source nor its own settings and hooks, so the constraint copy ends with their checksums, and a change
 # to any of them also redoes every stage.
 FLOW_REPORT_SCRIPTS := images.tcl ir_map.tcl mode_timing.tcl netlist.tcl views.tcl check_views.tcl
-FLOW_ECO_SCRIPTS    := eco1.tcl eco1_paths.tcl
+FLOW_ECO_SCRIPTS    := eco1.tcl eco1_paths.tcl eco1_image.tcl
 FLOW_SOURCES := $(filter-out $(SDC),$(wildcard $(PROJECT_ROOT)/constraints/*.sdc)) $(FLOW_CONFIG) \
   $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_REPORT_SCRIPTS) $(FLOW_ECO_SCRIPTS)), \
   $(wildcard $(PROJECT_ROOT)/flow/*.tcl))
@@ -278,3 +278,9 @@ eco1_paths:
 	      PATHS_REPORT=$(ECO1_PATHS_DIR)/paths_$${layout}_$$mode.tsv || exit 1; \
 	  done; \
 	done
+
+# The ECO's touched nets over the control region
+eco1_image:
+	$(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco1_image.tcl RUN_LOG_NAME_STEM=eco1_image \
+	  IMAGE_DEF=$(ECO1_RESULTS)/6_final.def ECO_MAPPING=$(ECO1_PATHS_DIR)/eco1_mapping.txt \
+	  OPENROAD_EXE=openroad OPENROAD_ARGS="-no_init -gui" QT_QPA_PLATFORM=offscreen
