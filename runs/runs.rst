@@ -216,3 +216,13 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 54.9% final
      - ``eco1``
+   * - r19, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``111328d``: release 1.0 rebuilt (DEF as
+       r17), then ECO 1 on it
+     - final and ECO, SIGNOFF PASS on both configurations
+     - +32.8 (sign-off, both)
+     - 0
+     - +15.8 (sign-off, both)
+     - 0
+     - 0
+     - 54.9% final, both
+     - ``eco1``, ``closure``
