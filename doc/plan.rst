@@ -326,6 +326,70 @@ its own flop. Commit ``deddd4f`` writes the decision unit's two products and its
 the same check proves them in place of leaving 41 points to random cycles. The SRAM simulation model gained fault
 injection for the BIST runs, with no change when no fault is selected. The outline stayed as frozen.
 
+ECO 1 (release 1.1)
+-------------------
+
+Release 1.1 adds ``CTRL.SKIP_DIS`` and reads ``ID`` 0x43424502 (interface note, sections Disabling skip and Register
+port). It is made as a metal-only change of the released layout, so that ``make`` still rebuilds release 1.0 from
+unchanged files:
+
+- ``rtl/`` stays as released. The RTL change is ``eco/rtl.patch`` and the testbench change ``eco/bench.patch``.
+  ``make eco1-source`` copies the checkout into ``build/eco1/src`` and applies both, and ``make eco1-synth``
+  synthesizes the copy and proves its netlist equal to its RTL.
+- ``flow/eco1.tcl`` is the ECO stage. It reads the released ``6_final.odb`` and writes ``6_1_fill.odb`` of the flow
+  variant ``eco1``, from which the flow's final report and GDS merge run as usual.
+- ``signoff/cbe_eco1.toml`` signs the result off with the same locked limits. Its ``[frozen]`` table starts from the
+  released DEF and keeps placement, base layers, clock tree, pins, pin order, outline and the layers V7 to M9.
+
+The resynthesized netlist shows which registers change: the new ``skip_disable``, bits 0 and 1 of ``read_hold``
+and the 34 bits of ``cost_q``. Each cone is written in the released netlist's own nets, in the same form as the new
+netlist gives it, and mapped onto the nearest group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cone
+     - Function
+     - Spare cells
+     - Group
+   * - ``skip_disable``
+     - ``D = !(write ? (wdata[1] & !reset) : skip_disable)``, where ``write`` is the released net for a ``CTRL``
+       write or reset
+     - ``SDFHx1``, ``NOR2x1``, ``INVx2``, ``AOI22x1``
+     - ``control_1``
+   * - ``read_hold[0]``
+     - the released next value, cleared in an ``ID`` read
+     - ``INVx2``, ``AOI21x1``
+     - ``control_1``
+   * - ``read_hold[1]``
+     - the released next value, set in an ``ID`` read and by ``SKIP_DIS`` in a ``CTRL`` read
+     - ``INVx2``, ``AOI21x1``, ``OAI21x1``
+     - ``control_1``
+   * - ``cost_q``
+     - disqualified when ``bad | (skip & skip_disable)``
+     - ``INVx2``, ``AOI21x1``
+     - ``control_3``
+
+A spare flop has no reset pin and only an inverting output. The reset is therefore logic in front of D: the released
+``write`` net is already high in reset, and the NOR2 forces the data low then, so the flop loads 0. The inversion is
+absorbed by storing the complement: the AOI22 gives the inverted next value, so QN is ``skip_disable`` itself. In an
+``ID`` read, ``read_hold[16]`` loads the address decode, so its next value with the access gives the read without a new
+decoder. ``product_meta_q.bad`` reached the 34 cost bits through its QN and one ``INVx8``. The AOI21 now drives both,
+with the complement of ``bad | (skip & skip_disable)``, and the spare inverter keeps the plain ``bad`` for the flop's
+own hold path. The scan path from that QN is left as it was.
+
+The new register is not on a scan chain. Its SI and SE stay tied low, because joining a chain would change that
+chain's length and the order that release 1.0's test programs shift, and would need the chain's wires cut and routed
+again across the control region. It is reset by the core reset and read through ``CTRL``.
+
+Every other routed net is held as special wiring while the touched nets are routed again, because the detailed
+router otherwise repairs its conflicts by moving neighbours: without the hold it changed 30 nets, among them a clock
+leaf and two signals that the ECO does not touch. The router applies no line-end keep-out to held wiring, so a second
+pass with every wire ordinary checks the result, and the stage stops if that pass moves a net that the ECO does not
+touch. It did so once, for ``net2268``, whose M2, M3 and M5 wire is now blocked for the touched nets while they are
+routed. Exactly the 27 touched nets then change, and that count is the bound in the ECO's goals. The run record is
+``eco1``.
+
 Reference model and test vectors
 --------------------------------
 
