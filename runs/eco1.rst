@@ -104,6 +104,56 @@ The ECO touches 27 nets: 9 released nets that gain or lose a pin, 9 new nets of 
 The long nets are those between the two groups and from the cost stage, which sits in the channel between the
 first two SRAM columns at about (50, 60) um, down to ``control_3``. No group lies nearer to it.
 
+Testbench
+---------
+
+``eco/bench.patch`` was written from the interface note (sections Disabling skip, Register port, Requests that meet
+and Resets in mid-traffic) before the mapping, and keeps the twelve runs. The bench's reference model carries
+``SKIP_DIS``, and the directed cases also check it against hand counts, so that a fault shared by the reference and
+the design still shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What is checked
+   * - ``SKIP_DIS`` with a skip that would win
+     - ``regs``
+     - the same macroblock with the bit clear (skip ID 3 wins, 2 bits, cost 200) and set (coded ID 5, 29 bits, cost
+       3000, its stream), ``STATUS`` at 0x100
+   * - every candidate skip
+     - ``regs``
+     - three such macroblocks won by IDs 2, 3 and 0 at cost 2^34-1 with their ``in_hdr_bits`` and 104 zero words, then
+       a coded candidate of exactly 23 bits (its skip run counts the three)
+   * - write in mid-traffic
+     - ``regs``
+     - eight writes at different points, 0 to 1 and 1 to 0: one switch point in arrival order must fit every decision
+       and the bounds of the interface's rule; at least one switch falls inside a macroblock (five did)
+   * - ``rst_n`` alone, ``reg_rst_n`` alone
+     - ``resets``
+     - ``CTRL`` reads 1 after the core reset and skips win again; it reads 3 after the port reset and skips stay
+       disqualified; a ``CTRL`` write cut by the port reset leaves both fields or neither, and both outcomes occur
+   * - first access after each reset
+     - ``resets``
+     - a ``CTRL`` write raised during ``rst_n``, its release swept over 24 steps, always reads back 3; a read and a
+       write in the first ``reg_clk`` cycle after ``reg_rst_n`` are handled normally
+   * - ``ID``
+     - ``regs``
+     - 0x43424502 everywhere, and ``CTRL`` reads back both bits
+
+On the released RTL with the patched bench both runs fail, with a line for each case: ``ID: register 0000 reads
+43424501, expected 43424502``; ``macroblock 11: decision cand 3 bits 2 cost 200, expected cand 5 bits 29 cost 3000``;
+``macroblock 13: decision cand 6 bits 7 cost 700, expected cand 2 bits 5 cost 17179869183``; one line for each of the
+eight switch trials and ``no SKIP_DIS write took effect inside a macroblock``; ``CTRL reads 00000001 after reg_rst_n
+with SKIP_DIS set, expected 00000003``; 24 lines ``CTRL written with the core reset ending X ns after the request:
+register 0001 reads 00000001, expected 00000003``. The parts of the reset cases that release 1.0 already had (the edges
+of ``in_ready`` and of the first requests) pass there, as they should. Seven broken copies of the patched RTL were each
+caught by the bench and by a unit bench: the bit ignored for ID 0, not cleared by ``rst_n``, cleared by ``reg_rst_n``,
+applied 64 cycles late, applied 40 cycles late for odd IDs (caught by only one of the eight switch trials), ``dec_bits``
+zeroed for a disqualified skip, and the skip run not grown by an all-skip winner. The unit benches of the register
+file and the decision unit drive the new port, and ``tests/fourstate_tb.sv`` expects the new ``ID``.
+
 Routing attempts
 ----------------
 
