@@ -12,6 +12,25 @@ commit ``2a3cbe1`` (record ``closure``). "r17 sign-off" below is the release sig
 (``signoff run signoff/cbe.toml --release``, SIGNOFF PASS with 29 checks passed, record ``release``). The hand-off
 views were built from the same layout after that run and are written "r17 views".
 
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only change of release 1.0 (plan, section ECO 1). For the top it changes the following:
+
+- The ``ID`` register reads 0x43424502.
+- ``CTRL`` bit 1 is ``SKIP_DIS``, which reads back and resets to 0 with the core reset (interface note, section
+  Disabling skip). Software that writes ``CTRL`` with bit 1 at 0, as release 1.0 allowed, keeps skip candidates.
+- Nothing in the abstract changes: outline, pins, pin order, placement and the supply grid on V7 to M9 are those of
+  release 1.0, as the ECO's ``frozen`` check confirms against the released DEF (run r19, record ``eco1``). Only
+  cells' pin connections and wires on M2 to M7 differ, in 27 nets of the control region.
+- The new ``SKIP_DIS`` register is built from a spare ``SDFH`` flop that stays off the scan chains, because joining
+  a chain would change its length and the shift programs written for release 1.0. The chains keep their lengths and
+  polarities, and the register is not observed or controlled by scan.
+
+The figures below are those of release 1.0 unless a row names release 1.1. Timing, power and drop of the ECO layout
+are given in the ECO's record (``eco1``): its sign-off in r19 found the same worst setup and hold in every mode, the
+same drop (1.00% and 0.73%) and 42.33 mW, so the budgets and the IR share below hold for both releases.
+
 Outline and pins
 ----------------
 
