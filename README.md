@@ -22,7 +22,9 @@ All figures are from run r19, the `make signoff SIGNOFF_FLAGS=--record` run from
 verdicts are **SIGNOFF PASS** for `signoff/cbe.toml` (release 1.0) and for `signoff/cbe_eco1.toml` (release 1.1),
 and every project check passed on both layouts. The figures are recorded in `runs/signoff.csv` and described in
 [runs/closure.rst](runs/closure.rst) and [runs/eco1.rst](runs/eco1.rst). The release 1.0 layout of r19 is that of r17
-(the same DEF checksum), and where the two releases differ the result names both.
+(the same DEF checksum), and where the two releases differ the result names both. The commits after `111328d` add
+documents, run records, the record of figures, and the scripts that draw the ECO picture and list the DRC windows
+that its nets cross; no input of synthesis, of either layout or of sign-off changed.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
