@@ -91,7 +91,7 @@ layout: synth
 views: layout
 	$(MAKE) --no-print-directory -f flow/flow.mk view_files check_views
 	$(MAKE) --no-print-directory eco1-layout
-	$(MAKE) --no-print-directory -f flow/flow.mk view_files check_views FLOW_RESULTS=$(abspath $(ECO1_RESULTS)) \
+	$(MAKE) --no-print-directory -f flow/flow.mk view_files check_views VIEW_RESULTS=$(abspath $(ECO1_RESULTS)) \
 	  VIEWS_DIR=$(abspath build/views/eco1)
 
 # ECO 1 (RELEASE 1.1)

@@ -101,12 +101,14 @@ $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
 	ODB_FILE=$< VERILOG_FILE=$@ $(OPENROAD_EXE) -no_splash -exit $(PROJECT_ROOT)/flow/netlist.tcl
 
 # HAND-OFF VIEWS
-# From the final database, one session for each step: the abstract, each corner's extracted parasitics and timing
-# view, and each mode's constraints as this layout resolves them. GDS and netlist are copied by content.
+# From the final database of VIEW_RESULTS (the released layout unless a caller names the ECO's), one session for
+# each step: the abstract, each corner's extracted parasitics and timing view, and each mode's constraints as this
+# layout resolves them. GDS and netlist are copied by content.
 VIEWS_DIR    ?= $(PROJECT_ROOT)/build/views
 VIEW_CORNERS := slow fast
 VIEW_MODES   := func shift mbist
-FINAL        := $(FLOW_RESULTS)/6_final
+VIEW_RESULTS ?= $(FLOW_RESULTS)
+FINAL        := $(VIEW_RESULTS)/6_final
 VIEW_SCRIPT  := $(PROJECT_ROOT)/flow/views.tcl
 VIEW_TIMING_SDC := $(PROJECT_ROOT)/constraints/cbe_func.sdc
 VIEW_FILES   := $(addprefix $(VIEWS_DIR)/cbe,.gds .v .lef) \
