@@ -22,7 +22,10 @@ Release 1.1 is a metal-only change of release 1.0 (plan, section ECO 1). For the
   Disabling skip). Software that writes ``CTRL`` with bit 1 at 0, as release 1.0 allowed, keeps skip candidates.
 - Nothing in the abstract changes: outline, pins, pin order, placement and the supply grid on V7 to M9 are those of
   release 1.0, as the ECO's ``frozen`` check confirms against the released DEF (run r19, record ``eco1``). Only
-  cells' pin connections and wires on M2 to M7 differ, in 27 nets of the control region.
+  cells' pin connections and wires on M2 to M7 differ, in 27 nets of the control region. ``make views`` on the r19
+  build wrote the ECO layout's views into ``build/views/eco1`` and read every one back (34 checks passed). Its
+  abstract ``cbe.lef`` is byte for byte that of release 1.0. Its Liberty and constraint views were rebuilt from the
+  ECO layout. The ``dec_valid`` clock-to-output arc reads 534.1 ps (SS) and 295.0 ps (FF), as in release 1.0.
 - The new ``SKIP_DIS`` register is built from a spare ``SDFH`` flop that stays off the scan chains, because joining
   a chain would change its length and the shift programs written for release 1.0. The chains keep their lengths and
   polarities, and the register is not observed or controlled by scan.

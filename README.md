@@ -115,7 +115,8 @@ so the release 1.0 chains and shift programs stay valid ([doc/integration.rst](d
 Release 1.1).
 
 `make views` writes the release 1.0 views into `build/views` and those of the ECO layout into `build/views/eco1`, and
-reads both sets back. The picture shows the 27 touched nets over the control region, with the two SRAM columns
+reads both sets back. On the r19 build every check of both sets passed, and the ECO's abstract is byte for byte that
+of release 1.0. The picture shows the 27 touched nets over the control region, with the two SRAM columns
 above it:
 
 ![ECO 1's touched nets](doc/eco1_nets.png)
