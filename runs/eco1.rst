@@ -406,3 +406,18 @@ and their survivors are listed in the README.
 What was not run: no mutant draw reached ``skip_disable`` or the new read and cost terms, so those rest on the
 testbench's directed cases and on the proofs. The testbench at three lanes was not run on the patched copy. LVS
 remains the trace of metal and vias that sign-off makes for ASAP7.
+
+Rebuild of the tag
+------------------
+
+``make signoff`` without ``--record`` from a clean checkout of the tag ``v1.1`` (commit ``f30ce9d``, run r20) took 50
+minutes. It rebuilt both layouts with the same DEF checksums (``d020eaca...`` and ``6bde706c...``), every project check
+passed on both, and the ``record`` check held each configuration's figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS cbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cbe_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make signoff passed: SIGNOFF PASS on both configurations, and check_floorplan  placed-checks  equivalence-final
+   scan-shift  fourstate-rtl  fourstate-final  slvt-share  eco1-floorplan  eco1-scan-shift  eco1-fourstate-rtl
+   eco1-fourstate  eco1-slvt-share

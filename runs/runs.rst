@@ -226,3 +226,12 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 54.9% final, both
      - ``eco1``, ``closure``
+   * - r20, ``make signoff`` from a clean checkout of the tag ``v1.1`` (``f30ce9d``)
+     - final and ECO, SIGNOFF PASS on both, ``record`` 19 of 19 on each
+     - +32.8 (sign-off, both)
+     - 0
+     - +15.8 (sign-off, both)
+     - 0
+     - 0
+     - 54.9% final, both
+     - ``eco1``

@@ -104,6 +104,9 @@ the DEF checksum of r17 (`d020eaca...`) and ECO 1 on it (`6bde706c...`), and gav
 - `SIGNOFF PASS cbe_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`
 
 and `make signoff passed: SIGNOFF PASS on both configurations`, with every project check passing on both layouts.
+`make signoff` from a clean checkout of the tag (run r20) rebuilt both layouts with the same checksums and gave SIGNOFF
+PASS on `cbe` (29 passed) and `cbe_eco1` (30 passed), with the `record` check holding the figures of both to
+`runs/signoff.csv` (record [runs/eco1.rst](runs/eco1.rst), section Rebuild of the tag).
 
 ECO 1 uses 11 spare cells, 9 in group `control_1` beside the register file and 2 in `control_3` nearest the cost
 stage, and leaves 409, 39 of them flops. Its worst sign-off slack is +32.8 ps setup (SS) and +15.8 ps hold (FF) in
