@@ -15,15 +15,13 @@ PLACED_DEF  := $(FLOW_RESULTS)/3_place.def
 
 help:
 	@echo "make test       CI: model, lint, bench, unit benches, the bench at three lanes, sign-off's function checks,"
-	@echo "                synthesis and its proof, the flow through placement with its checks, early sign-off,"
-	@echo "                and sign-off's lock, design and bench checks of ECO 1"
+	@echo "                synthesis and its proof, and the flow through placement with its checks and early sign-off"
 	@echo "make unit       unit benches in both simulators"
 	@echo "make lanes3     the top-level bench at LANES = 3"
 	@echo "make layout     synthesis and every stage to the final layout, each redone only when its inputs change"
-	@echo "make eco1-layout  the patched copy of release 1.1, its synthesis and proof, and the ECO on the released layout"
 	@echo "make views      hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into build/views, read back"
-	@echo "make signoff    rebuild from a clean build folder to GDS, then ECO 1 on that layout, and run sign-off and"
-	@echo "                the project's checks on both (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)"
+	@echo "make signoff    rebuild from a clean build folder to GDS, and run the project's checks and sign-off on it"
+	@echo "                (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)"
 
 # MODEL
 model-test:
@@ -81,41 +79,15 @@ early: place
 
 # CONTINUOUS INTEGRATION
 test: model-test lint bench lanes3 unit function synth equivalence placed-checks check_floorplan equivalence-layout \
-  early scan-shift-placed fourstate-rtl eco1-function
+  early scan-shift-placed fourstate-rtl
 
 # LAYOUT
 layout: synth
 	$(MAKE) --no-print-directory -f flow/flow.mk layout_stages
 
-# The released layout's views in build/views, the ECO layout's in build/views/eco1
+# The layout's views in build/views, each read back
 views: layout
 	$(MAKE) --no-print-directory -f flow/flow.mk view_files check_views
-	$(MAKE) --no-print-directory eco1-layout
-	$(MAKE) --no-print-directory -f flow/flow.mk view_files check_views VIEW_RESULTS=$(abspath $(ECO1_RESULTS)) \
-	  VIEWS_DIR=$(abspath build/views/eco1)
-
-# ECO 1 (RELEASE 1.1)
-# The patches apply to a copy of the checkout in build/eco1/src, which synthesizes and simulates on its own. Sign-off
-# reads it through build/eco1/design.json, whose paths lead into the copy.
-ECO1_DIR     := build/eco1
-ECO1_SRC     := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/rtl.patch eco/bench.patch
-ECO1_SIGNOFF := signoff/cbe_eco1.toml
-
-.PHONY: eco1-source eco1-synth eco1-function
-
-eco1-source:
-	bash scripts/eco_source.sh $(ECO1_SRC) $(ECO1_PATCHES)
-	python3 scripts/eco_design.py $(ECO1_SRC) > $(ECO1_DIR)/design.json.new
-	cmp -s $(ECO1_DIR)/design.json.new $(ECO1_DIR)/design.json && rm $(ECO1_DIR)/design.json.new \
-	  || mv $(ECO1_DIR)/design.json.new $(ECO1_DIR)/design.json
-
-# The patched RTL, resynthesized and proved against its netlist
-eco1-synth: eco1-source
-	$(MAKE) --no-print-directory -C $(ECO1_SRC) synth equivalence
-
-eco1-function: eco1-source
-	signoff run $(ECO1_SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_function
 
 # SIGN-OFF
 # The project's own checks on the final layout, as make targets. Each must fail on a miss. The checks run in turn
@@ -142,39 +114,9 @@ scan-shift-placed: place
 slvt-share:
 	tclsh scripts/slvt_share.tcl $(FINAL_DEF)
 
-# ECO 1 ON THE RELEASED LAYOUT
-# The same checks on the ECO's layout. Its floorplan check accounts for the spares that the ECO took, and holds
-# utilization to the released layout's 54.9% after layout (r17), since no cell may come or go.
-ECO1_RESULTS := $(FLOW_RESULTS:/base=/eco1)
-ECO1_DEF     := $(ECO1_RESULTS)/6_final.def
-ECO1_MAPPING := $(FLOW_WORK)/reports/asap7/cbe/eco1/eco1_mapping.txt
-ECO1_CHECKS  ?= eco1-floorplan eco1-scan-shift eco1-fourstate-rtl eco1-fourstate eco1-slvt-share
-
-eco1-floorplan:
-	$(MAKE) --no-print-directory -f flow/flow.mk check_floorplan CHECK_DEF=$(abspath $(ECO1_DEF)) \
-	  CHECK_UTILIZATION="54.9 0.1" SPARES_USED=$(abspath $(ECO1_MAPPING))
-
-eco1-scan-shift:
-	bash scripts/scan_shift.sh $(ECO1_DEF) $(CHECKS_OUT)/eco1_scan_shift
-
-eco1-fourstate-rtl:
-	$(MAKE) --no-print-directory -C $(ECO1_SRC) fourstate-rtl
-
-# The patched copy's own four-state bench, on the ECO layout's netlist
-eco1-fourstate:
-	bash $(ECO1_SRC)/tools/fourstate.sh $(abspath $(ECO1_DEF)) $(abspath $(CHECKS_OUT))/eco1_fourstate
-
-eco1-slvt-share:
-	tclsh scripts/slvt_share.tcl $(ECO1_DEF)
-
-# The ECO stage and the timing at the cells it used, before and after
-eco1-layout: layout eco1-synth
-	$(MAKE) --no-print-directory -f flow/flow.mk eco1 eco1_paths
-
-# A clean build folder: the synthesized netlist, every stage of the layout and the ECO are made again
+# A clean build folder: the synthesized netlist and every stage of the layout are made again
 clean-layout:
 	rm -f $(SYNTH_DIR)/cbe.v
-	rm -rf $(ECO1_DIR)
 	$(MAKE) --no-print-directory -f flow/flow.mk clean_flow
 
 # signoff_run CONFIG LOG: one sign-off run, whose verdict must be SIGNOFF PASS
@@ -192,16 +134,7 @@ signoff: clean-layout
 	done; \
 	mkdir -p $(SIGNOFF_OUT); \
 	$(call signoff_run,signoff/cbe.toml,$(SIGNOFF_OUT)/signoff.log); \
-	if $(MAKE) --no-print-directory eco1-layout; then \
-	  for check in $(ECO1_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	  done; \
-	  $(call signoff_run,$(ECO1_SIGNOFF),$(SIGNOFF_OUT)/signoff_eco1.log); \
-	else \
-	  failed="$$failed eco1-layout"; \
-	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff passed: SIGNOFF PASS on both configurations, and$(foreach check,$(OWN_CHECKS) $(ECO1_CHECKS), $(check))"
+	echo "make signoff passed: SIGNOFF PASS, and$(foreach check,$(OWN_CHECKS), $(check))"
 
-.PHONY: equivalence-final scan-shift fourstate-final fourstate-rtl scan-shift-placed slvt-share clean-layout \
-  eco1-floorplan eco1-scan-shift eco1-fourstate-rtl eco1-fourstate eco1-slvt-share eco1-layout
+.PHONY: equivalence-final scan-shift fourstate-final fourstate-rtl scan-shift-placed slvt-share clean-layout

@@ -46,9 +46,8 @@ IMAGE_DEF ?= $(FLOW_RESULTS)/3_place.def
 # constraints source nor its own settings and hooks, so the constraint copy ends with their checksums, and a change
 # to any of them also redoes every stage.
 FLOW_REPORT_SCRIPTS := images.tcl ir_map.tcl mode_timing.tcl netlist.tcl views.tcl check_views.tcl
-FLOW_ECO_SCRIPTS    := eco1.tcl eco1_paths.tcl eco1_image.tcl
 FLOW_SOURCES := $(filter-out $(SDC),$(wildcard $(PROJECT_ROOT)/constraints/*.sdc)) $(FLOW_CONFIG) \
-  $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_REPORT_SCRIPTS) $(FLOW_ECO_SCRIPTS)), \
+  $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_REPORT_SCRIPTS)), \
   $(wildcard $(PROJECT_ROOT)/flow/*.tcl))
 FLOW_INPUTS := $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -86,7 +85,7 @@ route: $(FLOW_INPUTS)
 finish: $(FLOW_INPUTS)
 	$(ORFS) finish
 
-# Every stage in turn, one at a time also under make -j. An ECO stage joins the end of the list.
+# Every stage in turn, one at a time also under make -j.
 LAYOUT_STAGES ?= place cts grt route finish
 layout_stages:
 	for stage in $(LAYOUT_STAGES); do \
@@ -101,7 +100,7 @@ $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
 	ODB_FILE=$< VERILOG_FILE=$@ $(OPENROAD_EXE) -no_splash -exit $(PROJECT_ROOT)/flow/netlist.tcl
 
 # HAND-OFF VIEWS
-# From the final database of VIEW_RESULTS (the released layout unless a caller names the ECO's), one session for
+# From the final database of VIEW_RESULTS (the flow's own layout unless a caller names another), one session for
 # each step: the abstract, each corner's extracted parasitics and timing view, and each mode's constraints as this
 # layout resolves them. GDS and netlist are copied by content.
 VIEWS_DIR    ?= $(PROJECT_ROOT)/build/views
@@ -238,51 +237,3 @@ ir_map_signoff:
 
 clean_flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
-
-# ECO 1
-# A metal-only change on the released layout, in a flow variant of its own. The stage is redone when the released
-# DEF, the ECO script or the flow's settings change in content.
-ECO1_RESULTS := $(FLOW_WORK)/results/asap7/cbe/eco1
-ECO1_INPUTS  := $(ECO1_RESULTS)/eco1.inputs
-ECO1_ORFS     = $(ORFS) FLOW_VARIANT=eco1
-
-.PHONY: eco1 $(ECO1_INPUTS).new
-eco1: $(ECO1_RESULTS)/6_final.gds
-
-$(ECO1_INPUTS).new: $(FLOW_RESULTS)/6_final.def
-	mkdir -p $(ECO1_RESULTS)
-	cd $(PROJECT_ROOT) && sha256sum $(FLOW_RESULTS)/6_final.def flow/eco1.tcl $(patsubst $(PROJECT_ROOT)/%,%,$(FLOW_SOURCES)) \
-	  | sed 's| .*/| |' > $@
-
-$(ECO1_INPUTS): $(ECO1_INPUTS).new
-	cmp -s $< $@ || cp $< $@
-
-$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_INPUTS)
-	$(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 \
-	  ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_START_SDC=$(FLOW_RESULTS)/6_final.sdc
-
-$(ECO1_RESULTS)/6_final.def: $(ECO1_RESULTS)/6_1_fill.odb
-	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
-	$(ECO1_ORFS) do-6_report
-
-$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.def
-	$(ECO1_ORFS) do-gds
-
-# Setup and hold at the registers that the ECO changed and through the cells it used, before and after, per mode
-ECO1_PATHS_DIR := $(FLOW_WORK)/reports/asap7/cbe/eco1
-.PHONY: eco1_paths
-eco1_paths:
-	for layout in base eco1; do \
-	  for sdc in $(MODE_SDCS); do \
-	    mode=$$(basename $$sdc .sdc); \
-	    $(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco1_paths.tcl RUN_LOG_NAME_STEM=eco1_paths_$${layout}_$$mode \
-	      PATHS_ODB=$(FLOW_WORK)/results/asap7/cbe/$$layout/6_final.odb MODE_SDC=$$sdc \
-	      PATHS_REPORT=$(ECO1_PATHS_DIR)/paths_$${layout}_$$mode.tsv || exit 1; \
-	  done; \
-	done
-
-# The ECO's touched nets over the control region
-eco1_image:
-	$(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco1_image.tcl RUN_LOG_NAME_STEM=eco1_image \
-	  IMAGE_DEF=$(ECO1_RESULTS)/6_final.def ECO_MAPPING=$(ECO1_PATHS_DIR)/eco1_mapping.txt \
-	  OPENROAD_EXE=openroad OPENROAD_ARGS="-no_init -gui" QT_QPA_PLATFORM=offscreen

@@ -5,7 +5,7 @@ module fourstate_tb;
   localparam real CORE_PERIOD_NS = 0.8888;
   localparam real REG_PERIOD_NS = 5.0;
   localparam int RESET_REG_CYCLES = 4;
-  localparam logic [31:0] BLOCK_ID = 32'h4342_4501;
+  localparam logic [31:0] BLOCK_ID = 32'h4342_4503;
 
   // PORTS
   logic         clk = 1'b0;

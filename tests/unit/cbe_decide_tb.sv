@@ -73,6 +73,7 @@ module cbe_decide_tb;
     int       gap;
     bit       parity;
     bit       bist_before;
+    bit       skip_disable;
     Candidate cands [$];
     int       winner;
     bit       winner_bad;
@@ -111,6 +112,8 @@ module cbe_decide_tb;
   int cover_two_held = 0;
   int cover_first_beat_near_win = 0;
   int cover_duplicate_win = 0;
+  int cover_skip_off_cheapest = 0;
+  int cover_skip_off_winner = 0;
   int errors = 0;
 
   task automatic fail(string message);
@@ -196,6 +199,7 @@ module cbe_decide_tb;
     int     winner_luma [16];
     int     winner_cb [4];
     int     winner_cr [4];
+    longint off_cost = -1;
 
     foreach (mb.cands[k]) begin
       Candidate c = mb.cands[k];
@@ -359,6 +363,13 @@ module cbe_decide_tb;
 
       c.expected_bits = length;
       c.expected_cost = c.bad ? COST_DISQUALIFIED : (longint'(lambda_table[c.qp]) * length + c.distortion);
+      // A skip under skip_disable keeps its length and competes at the disqualified cost
+      if (!c.bad && skip && mb.skip_disable) begin
+        if ((off_cost < 0) || (c.expected_cost < off_cost)) begin
+          off_cost = c.expected_cost;
+        end
+        c.expected_cost = COST_DISQUALIFIED;
+      end
       if ((best < 0) || (c.expected_cost < best_cost)
           || ((c.expected_cost == best_cost) && (c.id < mb.cands[best].id))) begin
         best = k;
@@ -373,6 +384,13 @@ module cbe_decide_tb;
     end
     if (ties != 0) begin
       cover_ties++;
+    end
+
+    if ((off_cost >= 0) && (off_cost < best_cost)) begin
+      cover_skip_off_cheapest++;
+    end
+    if (mb.skip_disable && mb.slice_inter && (mb.cands[best].kind == 2) && !mb.cands[best].bad) begin
+      cover_skip_off_winner++;
     end
 
     mb.winner = mb.cands[best].id;
@@ -502,6 +520,7 @@ module cbe_decide_tb;
   int build_slice_start;
   int build_slice_qp;
   bit build_slice_inter;
+  bit build_skip_disable = 0;
 
   function automatic Macroblock new_macroblock(int index, int width, int slice_percent, int max_cands);
     Macroblock mb = new();
@@ -521,6 +540,7 @@ module cbe_decide_tb;
     end
     mb.slice_qp = build_slice_qp;
     mb.slice_inter = build_slice_inter;
+    mb.skip_disable = build_skip_disable;
     mb.left_avail = (mb.x > 0) && (index - 1 >= build_slice_start);
     mb.top_avail = (index - width >= build_slice_start);
     mb.gap = chance(50) ? 0 : (chance(50) ? pick(0, 20) : pick(10, 16));
@@ -740,6 +760,50 @@ module cbe_decide_tb;
     end
   endfunction
 
+  // Under skip_disable: a coded winner beside a cheaper skip, three macroblocks of skips alone, each won by its
+  // lowest ID at the disqualified cost, and a coded candidate whose mb_skip_run counts those three
+  int skip_off_index;
+
+  function automatic Candidate skip_off_candidate(int id, int hdr, longint distortion);
+    Candidate c = new_candidate(id, 2, 0, 30);
+    c.hdr = hdr;
+    c.distortion = distortion;
+    return c;
+  endfunction
+
+  function automatic void add_skip_disable_case();
+    int ids [3][3] = '{'{6, 2, 4}, '{7, 3, 5}, '{1, 0, -1}};
+    int hdrs [3][3] = '{'{7, 5, 9}, '{1, 11, 2}, '{1, 4, 0}};
+    build_slice_start = 0;
+    build_slice_qp = 30;
+    build_slice_inter = 1;
+    skip_off_index = macroblocks.size();
+    for (int i = 0; i < 5; i++) begin
+      Macroblock mb = new();
+      mb.index = i;
+      mb.width = 8;
+      mb.x = i;
+      mb.slice_first = i == 0;
+      mb.left_avail = i != 0;
+      mb.top_avail = 0;
+      mb.slice_qp = 30;
+      mb.slice_inter = 1;
+      mb.skip_disable = 1;
+      mb.gap = 0;
+      if ((i == 0) || (i == 4)) begin
+        mb.cands.push_back(skip_off_candidate(3, 1, 0));
+        mb.cands.push_back(flat_candidate(5, 30, 0));
+      end else begin
+        for (int k = 0; k < 3; k++) begin
+          if (ids[i - 1][k] >= 0) begin
+            mb.cands.push_back(skip_off_candidate(ids[i - 1][k], hdrs[i - 1][k], 100 * k));
+          end
+        end
+      end
+      add_macroblock(mb);
+    end
+  endfunction
+
   // A BIST run between pictures clears the left counts, so a left-available macroblock right after it sees zeros
   function automatic void add_after_bist_case();
     Macroblock full = new_macroblock(0, 4, 0, 1);
@@ -829,6 +893,7 @@ module cbe_decide_tb;
   logic [15:0] lambda_value;
   logic        dec_valid_q;
   logic        dec_ready = 1'b1;
+  logic        skip_disable = 1'b0;
   logic [2:0]  dec_cand;
   logic [15:0] dec_bits;
   logic [33:0] dec_cost;
@@ -932,6 +997,7 @@ module cbe_decide_tb;
     .lambda_value     (lambda_value),
     .dec_valid_q      (dec_valid_q),
     .dec_ready        (dec_ready),
+    .skip_disable     (skip_disable),
     .dec_cand         (dec_cand),
     .dec_bits         (dec_bits),
     .dec_cost         (dec_cost),
@@ -1002,6 +1068,14 @@ module cbe_decide_tb;
   task automatic drive_macroblock(Macroblock mb);
     while (half_busy[mb.parity]) begin
       drive_idle();
+    end
+    // skip_disable changes only with nothing in flight
+    if (mb.skip_disable != skip_disable) begin
+      while (busy || (expected_decisions[0] != mb)) begin
+        drive_idle();
+      end
+      @(negedge clk);
+      skip_disable <= mb.skip_disable;
     end
     if (mb.bist_before) begin
       while (busy || (expected_decisions[0] != mb)) begin
@@ -1193,6 +1267,24 @@ module cbe_decide_tb;
             if ((mb == macroblocks[duplicate_index]) && (dec_cand == 3'd5)) begin
               cover_duplicate_win++;
             end
+            // hand count: header 20 and ue(0), no pattern, so no mb_qp_delta
+            if ((mb == macroblocks[skip_off_index]) && ((dec_cand != 3'd5) || (dec_bits != 16'd21))) begin
+              fail($sformatf("skip_disable beside a cheaper skip gave candidate %0d with %0d bits, hand count 5 with 21",
+                             dec_cand, dec_bits));
+            end
+            for (int m = 1; m <= 3; m++) begin
+              if ((mb == macroblocks[skip_off_index + m])
+                  && ((dec_cand != 3'(m == 1 ? 2 : (m == 2 ? 3 : 0))) || (dec_bits != 16'(m == 1 ? 5 : (m == 2 ? 11 : 4)))
+                      || (dec_cost != 34'(COST_DISQUALIFIED)))) begin
+                fail($sformatf("skips alone under skip_disable, macroblock %0d: candidate %0d bits %0d cost %0d", m,
+                               dec_cand, dec_bits, dec_cost));
+              end
+            end
+            // hand count: header 20 and ue(3) after three skip winners
+            if ((mb == macroblocks[skip_off_index + 4]) && ((dec_cand != 3'd5) || (dec_bits != 16'd25))) begin
+              fail($sformatf("coded after three skip winners gave candidate %0d with %0d bits, hand count 5 with 25",
+                             dec_cand, dec_bits));
+            end
           end
         end
       end
@@ -1224,12 +1316,17 @@ module cbe_decide_tb;
     add_qp_sequence(1);
     add_duplicate_case();
     add_skip_run_slice_case();
+    add_skip_disable_case();
     add_picture(1, 40, 10, 8);
     add_short_macroblock();
+    build_skip_disable = 1;
     add_picture(2, 40, 10, 8);
+    build_skip_disable = 0;
     add_picture(45, 140, 3, 6);
     add_picture(480, 483, 1, 2);
+    build_skip_disable = 1;
     add_picture(7, 60, 5, 8);
+    build_skip_disable = 0;
     add_after_bist_case();
     add_picture(3, 9, 5, 8);
 
@@ -1308,9 +1405,13 @@ module cbe_decide_tb;
     if (cover_two_held == 0) fail("never two decisions held");
     if (cover_first_beat_near_win == 0) fail("no first beat near a decision");
     if (cover_duplicate_win == 0) fail("the first of a repeated ID never won");
+    if (cover_skip_off_cheapest == 0) fail("no skip under skip_disable was the cheapest candidate");
+    if (cover_skip_off_winner == 0) fail("no macroblock of skips alone under skip_disable");
 
     $display("macroblocks %0d, cycles %0d, ties %0d, disqualified winners %0d, skip winners %0d, wrapped deltas %0d",
              macroblocks.size(), cycle, cover_ties, cover_bad_winner, cover_skip_winner, cover_qp_wrap);
+    $display("skip_disable: %0d macroblocks with a cheaper skip left out, %0d won by a skip", cover_skip_off_cheapest,
+             cover_skip_off_winner);
     $display("deferred blocks by position %0d %0d %0d %0d %0d %0d %0d, two held %0d cycles, first beats near a decision %0d",
              cover_deferred[0], cover_deferred[1], cover_deferred[2], cover_deferred[3], cover_deferred[4],
              cover_deferred[5], cover_deferred[6], cover_two_held, cover_first_beat_near_win);

@@ -3,7 +3,7 @@
 
 module cbe_regs_tb;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4342_4501;
+  localparam logic [31:0] BLOCK_ID = 32'h4342_4503;
   localparam int LAMBDA_ENTRIES = 52;
   localparam int BIST_CYCLES = 200;
   localparam logic [15:0] UNLISTED [9] = '{16'h0005, 16'h003f, 16'h0074, 16'h007f, 16'h0080, 16'h00c5, 16'h1041,
@@ -41,6 +41,7 @@ module cbe_regs_tb;
   logic        reg_ack;
   logic [31:0] reg_rdata;
   logic        in_enable;
+  logic        skip_disable;
   logic [4:0]  error_set = 5'b0;
   logic        idle = 1'b1;
   logic        bist_start;
@@ -71,7 +72,8 @@ module cbe_regs_tb;
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),
     .lambda_qp       (lambda_qp),
-    .lambda_value    (lambda_value)
+    .lambda_value    (lambda_value),
+    .skip_disable    (skip_disable)
   );
 
   assign reg_ack = reg_ack_q && port_rst_n;
@@ -231,6 +233,14 @@ module cbe_regs_tb;
       read_check($sformatf("%s LAMBDA[%0d]", when, i), 16'h0040 + 16'(i), 32'h0);
     end
     check({when, " in_enable"}, 32'(in_enable), 32'h1);
+    check({when, " skip_disable"}, 32'(skip_disable), 32'h0);
+  endtask
+
+  // CTRL read back and its two outputs
+  task automatic ctrl_check(input string what, input logic [1:0] want);
+    read_check({what, " CTRL"}, 16'h0001, {30'b0, want});
+    check({what, " in_enable"}, 32'(in_enable), 32'(want[0]));
+    check({what, " skip_disable"}, 32'(skip_disable), 32'(want[1]));
   endtask
 
   task automatic check_lambda_port();
@@ -244,13 +254,19 @@ module cbe_regs_tb;
   endtask
 
   task automatic test_registers();
-    // CTRL
+    // CTRL, each field on its own
     reg_write(16'h0001, 32'hffff_fffe);
-    read_check("CTRL cleared", 16'h0001, 32'h0);
-    check("in_enable cleared", 32'(in_enable), 32'h0);
+    ctrl_check("IN_EN cleared, SKIP_DIS set", 2'b10);
     reg_write(16'h0001, 32'h0000_0001);
-    read_check("CTRL set", 16'h0001, 32'h1);
-    check("in_enable set", 32'(in_enable), 32'h1);
+    ctrl_check("IN_EN set, SKIP_DIS cleared", 2'b01);
+    reg_write(16'h0001, 32'hffff_ffff);
+    ctrl_check("CTRL written with ones", 2'b11);
+    reg_write(16'h0001, 32'hffff_fffc);
+    ctrl_check("CTRL fields cleared", 2'b00);
+    reg_write(16'h0001, 32'h0000_0002);
+    ctrl_check("SKIP_DIS alone", 2'b10);
+    reg_write(16'h0001, 32'h0000_0001);
+    ctrl_check("IN_EN alone", 2'b01);
 
     // ID is read-only
     reg_write(16'h0000, 32'h0);
@@ -416,7 +432,7 @@ module cbe_regs_tb;
     bit prior_core_rst_n;
 
     reg_write(16'h0047, 32'h0000_beef);
-    reg_write(16'h0001, 32'h0);
+    reg_write(16'h0001, 32'h2);
     performed_before = 0;
     performed_after = 0;
     first_cycle = 1'b0;
@@ -424,7 +440,7 @@ module cbe_regs_tb;
     saw_reset = 1'b0;
     prior_core_rst_n = 1'b1;
     fork
-      host_access(write, write ? 16'h0001 : 16'h0047, 32'h0000_0000, data, acked);
+      host_access(write, write ? 16'h0001 : 16'h0047, 32'h0000_0002, data, acked);
       begin
         @(posedge reg_clk);
         #(0.5 + delay);
@@ -449,9 +465,8 @@ module cbe_regs_tb;
     if (!write) begin
       check($sformatf("core reset at %.2f ns: read data", delay), data, performed_before != 0 ? 32'h0000_beef : 32'h0);
     end
-    // The write clears IN_EN, which the reset sets again unless the write follows it.
-    read_check($sformatf("core reset at %.2f ns: CTRL", delay), 16'h0001,
-               (write && performed_after != 0) ? 32'h0 : 32'h1);
+    // The write clears IN_EN and sets SKIP_DIS, which the reset returns to 1 and 0 unless the write follows it.
+    ctrl_check($sformatf("core reset at %.2f ns:", delay), (write && performed_after != 0) ? 2'b10 : 2'b01);
     read_check($sformatf("core reset at %.2f ns: LAMBDA[7]", delay), 16'h0047, 32'h0);
     if (performed_before != 0) core_cases_before++;
     if (performed_after != 0) core_cases_after++;
@@ -472,7 +487,7 @@ module cbe_regs_tb;
     bit acked;
 
     reg_read(16'h0049, previous);
-    reg_write(16'h0001, 32'h0);
+    reg_write(16'h0001, 32'h2);
     pulse_error(5'b01000);
     fork
       host_access(1'b1, 16'h0049, {16'h0, value}, data, acked);
@@ -490,6 +505,7 @@ module cbe_regs_tb;
       end
     join
     check($sformatf("port reset at %.2f ns: in_enable kept", delay), 32'(in_enable), 32'h0);
+    check($sformatf("port reset at %.2f ns: skip_disable kept", delay), 32'(skip_disable), 32'h1);
     while (!port_rst_n) @(posedge reg_clk);
     host_abort = 1'b0;
     reg_read(16'h0049, data);
@@ -501,14 +517,54 @@ module cbe_regs_tb;
       errors++;
       $error("port reset at %.2f ns: LAMBDA[9] is %h, neither %h nor %h", delay, data, previous, value);
     end
-    read_check($sformatf("port reset at %.2f ns: CTRL kept", delay), 16'h0001, 32'h0);
+    ctrl_check($sformatf("port reset at %.2f ns: kept", delay), 2'b10);
     read_check($sformatf("port reset at %.2f ns: STATUS kept", delay), 16'h0002, 32'h0000_0108);
     reg_write(16'h0002, 32'h0000_001f);
     reg_write(16'h0001, 32'h1);
   endtask
 
+  // A CTRL write cut by a port reset sets both fields or neither
+  int ctrl_cases_performed = 0;
+  int ctrl_cases_dropped = 0;
+
+  task automatic port_reset_during_ctrl_write(input real delay);
+    logic [31:0] data;
+    bit acked;
+
+    reg_write(16'h0001, 32'h1);
+    fork
+      host_access(1'b1, 16'h0001, 32'h0000_0002, data, acked);
+      begin
+        @(posedge reg_clk);
+        #(0.5 + delay);
+        reg_rst_pin_n = 1'b0;
+        #15.1;
+        reg_rst_pin_n = 1'b1;
+      end
+      begin
+        @(posedge reg_clk);
+        @(negedge port_rst_n);
+        host_abort = 1'b1;
+      end
+    join
+    while (!port_rst_n) @(posedge reg_clk);
+    host_abort = 1'b0;
+    reg_read(16'h0001, data);
+    if (data == 32'h2) begin
+      ctrl_cases_performed++;
+    end else if (data == 32'h1) begin
+      ctrl_cases_dropped++;
+    end else begin
+      errors++;
+      $error("port reset at %.2f ns: CTRL write of 2 left %h", delay, data);
+    end
+    check($sformatf("port reset at %.2f ns: in_enable as read", delay), 32'(in_enable), 32'(data[0]));
+    check($sformatf("port reset at %.2f ns: skip_disable as read", delay), 32'(skip_disable), 32'(data[1]));
+    reg_write(16'h0001, 32'h1);
+  endtask
+
   // A request raised in the first reg_clk cycle after the port reset ends
-  task automatic port_reset_then_access();
+  task automatic port_reset_then_access(input logic [15:0] address, input logic [31:0] want);
     logic [31:0] data;
     bit acked;
     @(posedge reg_clk);
@@ -520,23 +576,27 @@ module cbe_regs_tb;
     #0.5;
     reg_req = 1'b1;
     reg_we = 1'b0;
-    reg_addr = 16'h0000;
+    reg_addr = address;
     repeat (20) begin
       @(posedge reg_clk);
       if (reg_ack) break;
     end
-    check("first access after port reset: acknowledged", 32'(reg_ack), 32'h1);
-    check("first access after port reset: data", reg_rdata, BLOCK_ID);
+    check($sformatf("first access after port reset to %h: acknowledged", address), 32'(reg_ack), 32'h1);
+    check($sformatf("first access after port reset to %h: data", address), reg_rdata, want);
     #0.5;
     reg_req = 1'b0;
     while (reg_ack) @(posedge reg_clk);
   endtask
 
-  // Core reset alone, then an access raised as the core leaves reset
+  // Core reset alone with SKIP_DIS set, then an access raised as the core leaves reset
   task automatic core_reset_then_access();
+    reg_write(16'h0001, 32'h3);
+    ctrl_check("before core reset", 2'b11);
     core_reset_pulse(5);
+    check("skip_disable in core reset", 32'(skip_disable), 32'h0);
     wait_core_released();
     read_check("first access after core reset", 16'h0001, 32'h1);
+    check("skip_disable after core reset", 32'(skip_disable), 32'h0);
   endtask
 
   // WATCHDOG
@@ -579,11 +639,20 @@ module cbe_regs_tb;
     end
     check("cases performed before a port reset", 32'(port_cases_performed != 0), 32'h1);
     check("cases dropped by a port reset", 32'(port_cases_dropped != 0), 32'h1);
-    port_reset_then_access();
+    for (int step = 0; step < 32; step++) begin
+      port_reset_during_ctrl_write(0.47 * step);
+    end
+    check("CTRL writes performed before a port reset", 32'(ctrl_cases_performed != 0), 32'h1);
+    check("CTRL writes dropped by a port reset", 32'(ctrl_cases_dropped != 0), 32'h1);
+    port_reset_then_access(16'h0000, BLOCK_ID);
+    reg_write(16'h0001, 32'h3);
+    port_reset_then_access(16'h0001, 32'h3);
+    check("skip_disable kept through a port reset", 32'(skip_disable), 32'h1);
 
     $display("core reset cases: %0d before, %0d after, %0d acknowledged in reset, %0d in the first cycle",
              core_cases_before, core_cases_after, core_cases_ack_in_reset, core_cases_first_cycle);
     $display("port reset cases: %0d performed, %0d dropped", port_cases_performed, port_cases_dropped);
+    $display("CTRL writes cut by a port reset: %0d performed, %0d dropped", ctrl_cases_performed, ctrl_cases_dropped);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
