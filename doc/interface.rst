@@ -349,8 +349,8 @@ start the next access once ``reg_ack`` is low. An access takes about six ``reg_c
    * - 0x0000
      - ``ID``
      - RO
-     - 0x43424502
-     - Block and revision (0x43424501 in release 1.0)
+     - 0x43424503
+     - Block and revision (0x43424501 in release 1.0, 0x43424502 in release 1.1)
    * - 0x0001
      - ``CTRL``
      - RW
@@ -386,12 +386,56 @@ and holds its value otherwise. Its value after a write is unspecified.
 Memory BIST
 ~~~~~~~~~~~
 
-Writing 1 to ``BIST.START`` while ``IDLE`` is set starts a March C- test of all ten SRAMs at once, first with a solid
-and then with a checkerboard background, and clears ``BIST_FAIL``, ``DONE``, ``PASS`` and ``REFUSED``. It takes 5,123
-``clk`` cycles (two backgrounds of ten operations on each of 256 words, and the pipeline), and ``in_ready`` stays low
-meanwhile, for exactly 5,123 cycles when nothing else holds the input. When it ends, ``BUSY`` falls, ``DONE`` rises, and ``PASS``
-is set if ``BIST_FAIL`` is zero. A start while the block is not idle sets ``REFUSED`` and does nothing else, and a start
-while BIST runs is ignored. BIST overwrites both the store and the above-row counts.
+Writing 1 to ``BIST.START`` while ``IDLE`` is set starts a March C- test of all ten SRAMs at once and clears
+``BIST_FAIL``, ``DONE``, ``PASS`` and ``REFUSED``. The march runs once over each of seven data backgrounds, in this
+order (bit 63 first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Background
+     - Word ``D`` written as 0
+     - Pairs of bits ``i``, ``j`` written with opposite values
+   * - 0, solid
+     - 0x0000000000000000 at every address
+     - none
+   * - 1, checkerboard
+     - 0x5555555555555555 at even and 0xAAAAAAAAAAAAAAAA at odd addresses
+     - ``i`` and ``j`` of unequal parity (bit 0 of ``i`` and ``j`` differs)
+   * - 2
+     - 0xCCCCCCCCCCCCCCCC
+     - bit 1 of ``i`` and ``j`` differs
+   * - 3
+     - 0xF0F0F0F0F0F0F0F0
+     - bit 2 differs
+   * - 4
+     - 0xFF00FF00FF00FF00
+     - bit 3 differs
+   * - 5
+     - 0xFFFF0000FFFF0000
+     - bit 4 differs
+   * - 6
+     - 0xFFFFFFFF00000000
+     - bit 5 differs
+
+In background ``k`` from 2 to 6, bit ``i`` of ``D`` is bit ``k - 1`` of ``i``. Two different bits of a word differ in at
+least one of the six bits of their index, so every pair is written with opposite values in some background, and since
+each march writes ``D`` and its complement, in both orders. Six backgrounds besides the solid one are the fewest that
+do so, since the values that a bit takes across them must tell all 64 bits apart. With each background the march is,
+with 0 standing for ``D`` and 1 for its complement, and addresses 0 to 255 up or 255 to 0 down:
+
+    up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0)
+
+That is ten operations on each of 256 words, one a cycle, so a run takes 7 x 2,560 + 3 = 17,923 ``clk`` cycles
+(15.93 us at 1.125 GHz), of which three are the pipeline. ``in_ready`` stays low meanwhile, for exactly 17,923 cycles
+when nothing else holds the input. Each read is compared in full with the word expected, and a difference in any bit
+sets the SRAM's ``BIST_FAIL`` bit. When the run ends, ``BUSY`` falls, ``DONE`` rises, and ``PASS`` is set if
+``BIST_FAIL`` is zero. A start while the block is not idle sets ``REFUSED`` and does nothing else, and a start while
+BIST runs is ignored. BIST overwrites both the store and the above-row counts.
+
+Release 1.1 ran the solid and checkerboard backgrounds only (5,123 cycles). It missed a coupling between two bits of
+equal parity in one word where the victim takes the aggressor's value, since those two backgrounds always write such
+bits alike.
 
 Requests that meet
 ------------------
