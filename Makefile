@@ -20,6 +20,7 @@ help:
 	@echo "make lanes3     the top-level bench at LANES = 3"
 	@echo "make layout     synthesis and every stage to the final layout, each redone only when its inputs change"
 	@echo "make views      hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into build/views, read back"
+	@echo "make frame      release 1.0 rebuilt from its tag in build/release10, and this layout's frame held to it"
 	@echo "make signoff    rebuild from a clean build folder to GDS, and run the project's checks and sign-off on it"
 	@echo "                (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)"
 
@@ -89,6 +90,22 @@ layout: synth
 views: layout
 	$(MAKE) --no-print-directory -f flow/flow.mk view_files check_views
 
+# FRAME OF RELEASE 1.0
+# Release 1.0 is rebuilt from its tag in a folder of its own. Sign-off's frozen check holds ports, pins, pin order,
+# outline and the M8 and M9 mesh to it, and compare_frame.py the SRAM places, the whole supply grid and the abstract.
+RELEASE10     := build/release10/src
+RELEASE10_TAG := v1.0
+
+frame: views
+	[ -d $(RELEASE10)/.git ] || git clone -q --no-checkout . $(RELEASE10)
+	git -C $(RELEASE10) checkout -q $(RELEASE10_TAG)
+	$(MAKE) --no-print-directory -C $(RELEASE10) views
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/cbe_frame.toml --only frozen --out $(SIGNOFF_OUT)/frame 2>&1 | tee $(SIGNOFF_OUT)/frame.log
+	grep -q '^PASS  frozen' $(SIGNOFF_OUT)/frame.log
+	python3 scripts/compare_frame.py $(FINAL_DEF) $(RELEASE10)/build/flow/results/asap7/cbe/base/6_final.def \
+	  build/views/cbe.lef $(RELEASE10)/build/views/cbe.lef
+
 # SIGN-OFF
 # The project's own checks on the final layout, as make targets. Each must fail on a miss. The checks run in turn
 # and sign-off runs after them whatever they gave, so that one run lists every failure.
@@ -137,4 +154,4 @@ signoff: clean-layout
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed: SIGNOFF PASS, and$(foreach check,$(OWN_CHECKS), $(check))"
 
-.PHONY: equivalence-final scan-shift fourstate-final fourstate-rtl scan-shift-placed slvt-share clean-layout
+.PHONY: equivalence-final scan-shift fourstate-final fourstate-rtl scan-shift-placed slvt-share clean-layout frame

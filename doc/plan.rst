@@ -390,6 +390,33 @@ touch. It did so once, for ``net2268``, whose M2, M3 and M5 wire is now blocked 
 routed. Exactly the 27 touched nets then change, and that count is the bound in the ECO's goals. The run record is
 ``eco1``.
 
+Release 1.2
+-----------
+
+Synthesis of the release 1.2 RTL gives 35,993 cells and 8,260 registers, against 35,784 cells and 8,134 registers for
+release 1.1's patched RTL. The BIST sequencer grows from 127 to 550 cells. Its 126 new registers are the 64-bit data
+and expect words, which held one even and one odd bit each, and two more bits of the background count. The other
+units differ by a few cells each, which is synthesis noise, since their RTL is unchanged.
+
+Release 1.2 is an all-layer revision in the frame of release 1.0, for two reasons:
+
+- BIST adds five column-stripe backgrounds to the solid and the checkerboard (interface note, section Memory BIST).
+  The data word sent to the ten SRAMs and the word their comparators expect then need a value for each bit where two
+  sufficed. That is 126 flops and about 300 gates, and 1,280 input pins across the die to be joined to new nets. The
+  released layout has 409 spare cells, 39 of them flops, in 20 groups. Forming the stripes at each SRAM instead, from a
+  background count, takes about 64 gates for the data and 64 for the expected word at each of the ten, which is three
+  times the spare cells.
+- Release 1.1 folds into ``rtl/``. ``CTRL.SKIP_DIS`` becomes an ordinary register, so that the scan swap puts it on
+  a chain with the rest, and ``ID`` reads 0x43424503. ECO 1's patches, stage and configuration stay with the tag
+  ``v1.1``.
+
+The floorplan, pin placement, SRAM places and power grid come from the same scripts as release 1.0, so the die
+(324.00 x 81.00 um), the pin shapes and order, the SRAM places and the supply grid are release 1.0's. ``make frame``
+shows it against release 1.0 rebuilt from its tag in ``build/release10``: sign-off's frozen check keeps ports, pins,
+pin order, outline and the layers V7 to M9, and ``scripts/compare_frame.py`` compares the SRAM places, the special
+wiring of both supplies and the abstract, which is byte for byte that of release 1.0. Every other stage is rebuilt
+from the committed scripts. The run record is ``release12``.
+
 Reference model and test vectors
 --------------------------------
 
