@@ -65,9 +65,9 @@
       "+test=limits",
       "+test=errors",
       "+test=regs",
-      "+test=bist +sram_fault=stuck +fault_sram=3",
-      "+test=bist +sram_fault=coupling,npsf +fault_sram=4,7",
-      "+test=bist +sram_fault=address +fault_sram=9",
+      "+test=bist +sram_fault=stuck +fault_sram=3 +word_fault=state,rise,fall +word_fault_seed=1",
+      "+test=bist +sram_fault=coupling,npsf +fault_sram=4,7 +word_fault=state,rise,fall +word_fault_seed=2",
+      "+test=bist +sram_fault=address +fault_sram=9 +word_fault=state,rise,fall +word_fault_seed=6",
       "+test=resets"
     ],
     "timescale": "1ns/1ps"

@@ -31,6 +31,115 @@ package fakeram_fault;
     end
     return text.atoi();
   endfunction
+
+  // INTRA-WORD COUPLING
+  // +word_fault lists kinds and +word_fault_seed draws where they sit. Each kind is planted twice, once between two
+  // bits of equal parity and once between two of unequal parity. Every fault takes an SRAM of its own, and SRAMs
+  // that +fault_sram names keep their fixed fault alone, so that one run can hold both.
+  localparam int WORD_STATE = 0;        // the victim reads the aggressor's stored value
+  localparam int WORD_RISE = 1;         // a write raising the aggressor sets the victim
+  localparam int WORD_FALL = 2;         // a write lowering the aggressor clears the victim
+
+  typedef struct packed {
+    logic [3:0] sram;
+    logic [1:0] kind;
+    logic       equal_parity;
+    logic [7:0] word;
+    logic [5:0] aggressor;
+    logic [5:0] victim;
+  } word_fault_t;
+
+  typedef word_fault_t word_faults_t[$];
+
+  function automatic int word_kind(string text);
+    if (text == "state") return WORD_STATE;
+    if (text == "rise") return WORD_RISE;
+    if (text == "fall") return WORD_FALL;
+    return -1;
+  endfunction
+
+  function automatic string word_kind_name(int kind);
+    case (kind)
+      WORD_STATE: return "state";
+      WORD_RISE:  return "rise";
+      WORD_FALL:  return "fall";
+      default:    return "unknown";
+    endcase
+  endfunction
+
+  function automatic string word_fault_text(word_fault_t fault);
+    string parity = "unequal";
+    if (fault.equal_parity) parity = "equal";
+    return $sformatf("%s coupling fault, %s parity, in SRAM %0d, word 0x%02h, aggressor bit %0d, victim bit %0d",
+                     word_kind_name(int'(fault.kind)), parity, fault.sram, fault.word, fault.aggressor, fault.victim);
+  endfunction
+
+  // The generator is written out so that every simulator draws the same faults from one seed
+  function automatic int unsigned draw(inout int unsigned state, input int unsigned range);
+    int unsigned mixed;
+    state = state * 32'd1664525 + 32'd1013904223;
+    mixed = state ^ (state >> 16);
+    mixed = mixed * 32'h045d_9f3b;
+    mixed = mixed ^ (mixed >> 16);
+    return mixed % range;
+  endfunction
+
+  function automatic logic [9:0] fixed_srams();
+    string kind_list;
+    string sram_list;
+    items_t kinds;
+    items_t srams;
+    logic [9:0] taken = '0;
+    if ($value$plusargs("sram_fault=%s", kind_list) && $value$plusargs("fault_sram=%s", sram_list)) begin
+      kinds = items(kind_list);
+      srams = items(sram_list);
+      if (kinds.size() == srams.size()) begin
+        foreach (srams[i]) begin
+          if (sram_index(srams[i]) >= 0 && sram_index(srams[i]) < 10) taken[sram_index(srams[i])] = 1'b1;
+        end
+      end
+    end
+    return taken;
+  endfunction
+
+  function automatic word_faults_t word_faults(int unsigned seed, items_t kinds, logic [9:0] taken);
+    word_faults_t faults;
+    word_fault_t fault;
+    int srams [10];
+    int free [$];
+    int unsigned state;
+    int pick;
+    int swap;
+
+    // SRAM order
+    for (int i = 0; i < 10; i++) srams[i] = i;
+    state = seed ^ 32'h9e37_79b9;
+    for (int i = 9; i > 0; i--) begin
+      pick = int'(draw(state, i + 1));
+      swap = srams[i];
+      srams[i] = srams[pick];
+      srams[pick] = swap;
+    end
+    foreach (srams[i]) begin
+      if (!taken[srams[i]]) free.push_back(srams[i]);
+    end
+
+    // word and bit pair of each fault
+    foreach (kinds[k]) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        if (word_kind(kinds[k]) < 0 || faults.size() == free.size()) continue;
+        fault.sram = 4'(free[faults.size()]);
+        fault.kind = 2'(word_kind(kinds[k]));
+        fault.equal_parity = parity == 0;
+        fault.word = 8'(draw(state, 256));
+        fault.aggressor = 6'(draw(state, 64));
+        if (fault.equal_parity) fault.victim = fault.aggressor + 6'(2 * (1 + draw(state, 31)));
+        else fault.victim = fault.aggressor + 6'(1 + 2 * draw(state, 32));
+        faults.push_back(fault);
+      end
+    end
+    return faults;
+  endfunction
 endpackage
 // verilator lint_on UNUSEDSIGNAL
 // verilator lint_on DECLFILENAME
@@ -67,6 +176,11 @@ module fakeram_256x64 (
   bit address_fault = 1'b0;    // words that differ only in ADDRESS_BIT share one cell
   bit coupling_fault = 1'b0;   // a write raising the aggressor bit inverts the victim bit
   bit npsf_fault = 1'b0;       // the base cell reads inverted while its four neighbours hold its complement
+  bit word_fault = 1'b0;       // a coupling between two bits of one word, drawn from the seed
+  logic [1:0] word_kind;
+  logic [7:0] word_address;
+  logic [5:0] word_aggressor;
+  logic [5:0] word_victim;
 
   function automatic int position(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -93,6 +207,8 @@ module fakeram_256x64 (
     string sram_list;
     fakeram_fault::items_t kinds;
     fakeram_fault::items_t srams;
+    fakeram_fault::word_faults_t drawn;
+    int unsigned seed;
     string path;
     path = $sformatf("%m");
     number = sram_number(path);
@@ -116,6 +232,20 @@ module fakeram_256x64 (
           end
         end
       end
+      if ($value$plusargs("word_fault=%s", kind_list) && $value$plusargs("word_fault_seed=%d", seed)) begin
+        drawn = fakeram_fault::word_faults(seed, fakeram_fault::items(kind_list), fakeram_fault::fixed_srams());
+        foreach (drawn[i]) begin
+          if (int'(drawn[i].sram) == number) begin
+            word_fault = 1'b1;
+            word_kind = drawn[i].kind;
+            word_address = drawn[i].word;
+            word_aggressor = drawn[i].aggressor;
+            word_victim = drawn[i].victim;
+            fakeram_fault::placed[number] = 1'b1;
+            $display("fakeram_256x64: %s, %s", fakeram_fault::word_fault_text(drawn[i]), path);
+          end
+        end
+      end
     end
   end
 
@@ -129,6 +259,8 @@ module fakeram_256x64 (
   function automatic logic [63:0] stored(logic [7:0] at);
     logic [63:0] word;
     word = mem[decoded(at)];
+    if (word_fault && !fakeram_fault::released && word_kind == 2'(fakeram_fault::WORD_STATE) && at == word_address)
+      word[word_victim] = word[word_aggressor];
     if (stuck_fault && !fakeram_fault::released && at == STUCK_WORD) word[STUCK_BIT] = STUCK_VALUE;
     if (npsf_fault && !fakeram_fault::released && at == BASE_WORD && surrounded()) word[BASE_BIT] = !word[BASE_BIT];
     return word;
@@ -148,13 +280,26 @@ module fakeram_256x64 (
            !mem[AGGRESSOR_WORD][AGGRESSOR_BIT] && data[AGGRESSOR_BIT];
   endfunction
 
+  // The victim takes its forced value after the word is written, in the same access
+  function automatic logic [63:0] written(logic [7:0] at, logic [63:0] data);
+    logic [63:0] word;
+    logic held;
+    word = data;
+    held = mem[decoded(at)][word_aggressor];
+    if (word_fault && !fakeram_fault::released && at == word_address) begin
+      if (word_kind == 2'(fakeram_fault::WORD_RISE) && !held && data[word_aggressor]) word[word_victim] = 1'b1;
+      if (word_kind == 2'(fakeram_fault::WORD_FALL) && held && !data[word_aggressor]) word[word_victim] = 1'b0;
+    end
+    return word;
+  endfunction
+
   // ACCESS
   // A write access returns the old word, and the output holds between accesses.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= stored(addr_in);
       if (we_in) begin
-        mem[decoded(addr_in)] <= wd_in;
+        mem[decoded(addr_in)] <= written(addr_in, wd_in);
         if (couples(addr_in, wd_in)) begin
           mem[VICTIM_WORD][VICTIM_BIT] <= !mem[VICTIM_WORD][VICTIM_BIT];
         end

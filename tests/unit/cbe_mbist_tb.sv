@@ -5,7 +5,9 @@ module cbe_mbist_tb;
 
   localparam int SRAMS = 10;
   localparam int WORDS = 256;
-  localparam int RUN_CYCLES_MAX = 5300;
+  localparam int BACKGROUNDS = 7;
+  localparam int RUN_CYCLES = 17923;
+  localparam int RUN_CYCLES_MAX = 18500;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -79,8 +81,9 @@ module cbe_mbist_tb;
   endtask
 
   // REFERENCE SEQUENCE
-  // March C- over a solid and then a checkerboard background. Value 0 of the
-  // checkerboard is 0x5555... at even and 0xAAAA... at odd addresses.
+  // March C- over seven backgrounds in turn. Value 0 of the checkerboard is
+  // 0x5555... at even and 0xAAAA... at odd addresses, and every other
+  // background writes the same word at every address.
   typedef struct packed {
     logic        write;
     logic [7:0]  address;
@@ -91,11 +94,15 @@ module cbe_mbist_tb;
 
   function automatic logic [63:0] pattern(input int background, input int address, input int value);
     logic [63:0] word;
-    if (background == 0) begin
-      word = '0;
-    end else begin
-      word = address[0] ? 64'haaaa_aaaa_aaaa_aaaa : 64'h5555_5555_5555_5555;
-    end
+    case (background)
+      0: word = 64'h0000_0000_0000_0000;
+      1: word = address[0] ? 64'haaaa_aaaa_aaaa_aaaa : 64'h5555_5555_5555_5555;
+      2: word = 64'hcccc_cccc_cccc_cccc;
+      3: word = 64'hf0f0_f0f0_f0f0_f0f0;
+      4: word = 64'hff00_ff00_ff00_ff00;
+      5: word = 64'hffff_0000_ffff_0000;
+      default: word = 64'hffff_ffff_0000_0000;
+    endcase
     return value != 0 ? ~word : word;
   endfunction
 
@@ -110,7 +117,7 @@ module cbe_mbist_tb;
       '{0, 0, 0, -1, 0}
     };
     expected_ops.delete();
-    for (int background = 0; background < 2; background++) begin
+    for (int background = 0; background < BACKGROUNDS; background++) begin
       for (int e = 0; e < 6; e++) begin
         for (int i = 0; i < WORDS; i++) begin
           int address;
@@ -132,6 +139,7 @@ module cbe_mbist_tb;
   logic [63:0] read_expected;
   int          clears = 0;
   int          dones = 0;
+  int          busy_cycles = 0;
 
   always @(posedge clk) begin
     if (rst_n && scoreboard_on) begin
@@ -167,6 +175,7 @@ module cbe_mbist_tb;
       end
       if (bist_clear) clears++;
       if (done) dones++;
+      if (busy) busy_cycles++;
     end
   end
 
@@ -184,6 +193,7 @@ module cbe_mbist_tb;
     build_reference();
     clears = 0;
     dones = 0;
+    busy_cycles = 0;
     scoreboard_on = 1'b1;
     pulse_start();
     check({what, ": busy after start"}, 64'(busy), 64'h1);
@@ -206,12 +216,9 @@ module cbe_mbist_tb;
     check({what, ": one clear"}, 64'(clears), 64'h1);
     check({what, ": one done"}, 64'(dones), 64'h1);
     check({what, ": select released"}, 64'(bist_select), 64'h0);
-    if (cycles < 5120) begin
-      errors++;
-      $error("%s: ran only %0d cycles", what, cycles);
-    end
+    check({what, ": busy cycles"}, 64'(busy_cycles), 64'(RUN_CYCLES));
     fails = bist_fail;
-    $display("%s: %0d cycles, fail bits %b", what, cycles, fails);
+    $display("%s: busy for %0d cycles, fail bits %b", what, busy_cycles, fails);
   endtask
 
   // The done pulse must come after the last check has reached the fail bits.
@@ -224,7 +231,7 @@ module cbe_mbist_tb;
 
   // WATCHDOG
   initial begin
-    #200us;
+    #400us;
     $error("watchdog: the bench did not finish");
     $finish;
   end
@@ -288,6 +295,20 @@ module cbe_mbist_tb;
     run_bist("SRAM 2 bits 20 and 21 coupled", fails);
     check("coupling fault in SRAM 2", 64'(fails), 64'h004);
     release gen_sram[2].u_sram.ram_wdata[20];
+
+    // Bits 20 and 22 differ only in bit 1 of their index, so only the
+    // 0xCCCC... background writes them apart.
+    force gen_sram[9].u_sram.ram_wdata[22] = bist_wdata[20];
+    run_bist("SRAM 9 bits 20 and 22 coupled", fails);
+    check("coupling fault in SRAM 9", 64'(fails), 64'h200);
+    release gen_sram[9].u_sram.ram_wdata[22];
+
+    // Bits 20 and 52 differ only in bit 5 of their index, so only the last
+    // background, 0xFFFFFFFF00000000, writes them apart.
+    force gen_sram[5].u_sram.ram_wdata[52] = bist_wdata[20];
+    run_bist("SRAM 5 bits 20 and 52 coupled", fails);
+    check("coupling fault in SRAM 5", 64'(fails), 64'h020);
+    release gen_sram[5].u_sram.ram_wdata[52];
 
     // a core reset in mid-run stops it; the first start after it runs whole
     repeat (2000) @(negedge clk);
