@@ -65,7 +65,7 @@
       "+test=limits",
       "+test=errors",
       "+test=regs",
-      "+test=bist +sram_fault=stuck +fault_sram=3 +word_fault=state,rise,fall +word_fault_seed=1",
+      "+test=bist +sram_fault=stuck,rise_coupling,fall_coupling +fault_sram=3,4,8 +word_fault=state,rise,fall +word_fault_seed=1",
       "+test=bist +sram_fault=coupling,npsf +fault_sram=4,7 +word_fault=state,rise,fall +word_fault_seed=2",
       "+test=bist +sram_fault=address +fault_sram=9 +word_fault=state,rise,fall +word_fault_seed=6",
       "+test=resets"

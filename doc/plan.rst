@@ -493,8 +493,9 @@ twelve below on the RTL, and on the synthesized and final netlists from three ra
    * - ``regs``
      - Reset values, the whole lambda table, unmapped and read-only addresses, ``IN_EN`` low inside a macroblock,
        ``IDLE`` with a decision held, write-one-to-clear
-   * - ``bist +sram_fault=stuck +fault_sram=3``
-     - A stuck cell in SRAM 3 (store bank 1, odd), then the BIST test
+   * - ``bist +sram_fault=stuck,rise_coupling,fall_coupling +fault_sram=3,4,8``
+     - A stuck cell in SRAM 3 (store bank 1, odd) and the two idempotent couplings in SRAM 4 (store bank 2, even) and
+       SRAM 8 (above-row, even), then the BIST test
    * - ``bist +sram_fault=coupling,npsf +fault_sram=4,7``
      - A coupling fault in SRAM 4 (store bank 2, even) and a neighbourhood pattern sensitive fault in SRAM 7 (store
        bank 3, odd), then the BIST test
@@ -506,8 +507,7 @@ twelve below on the RTL, and on the synthesized and final netlists from three ra
 
 The SRAM model in ``sim/`` takes faults when ``+sram_fault`` lists them and ``+fault_sram`` lists their SRAMs in the
 same order, each SRAM counted as the ``BIST_FAIL`` bits are. Each model finds its number in its instance path, which
-keeps the RTL's names in the flat netlists. The four faults are of kinds that March C- with its two backgrounds is
-built to find:
+keeps the RTL's names in the flat netlists. The six faults are of kinds that March C- is built to find:
 
 - ``stuck``: one cell (word 0x5A, bit 37) always reads 1.
 - ``coupling``: a write that raises bit 20 of word 0x93 inverts bit 45 of word 0x2C.
@@ -515,10 +515,16 @@ built to find:
 - ``npsf``: a static neighbourhood pattern sensitive fault. Bit 26 of word 0xB7 reads inverted while its four
   neighbours (bit 26 of words 0xB6 and 0xB8, bits 25 and 27 of word 0xB7) all hold its complement. The stored bit
   is kept.
+- ``rise_coupling``: a write that raises bit 0 of word 0xC5 sets bit 1 of word 0x3A.
+- ``fall_coupling``: a write that lowers bit 0 of word 0xC5 clears bit 1 of word 0x3A.
 
 Only the checkerboard background surrounds a cell with its complement, and in March C- only its last element (up r0)
 reads a cell in that state. A BIST whose backgrounds never make that pattern misses the ``npsf`` fault and fails
 its run.
+
+The two idempotent couplings hold the directions of elements 3 and 4. Every background has 0 in both of their cells,
+and the forcing word lies above the forced one, so only element 3 (down r0,w1) reads the forced cell after a set and
+only element 4 (down r1,w0) after a clear. A march that runs either element upward misses one of them.
 
 Each of the three runs starts BIST once the resets have ended, with the block idle, and expects ``DONE`` without
 ``PASS`` and ``BIST_FAIL`` holding the bits of the faulty SRAMs alone. The bench then releases the faults and runs the

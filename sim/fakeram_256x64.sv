@@ -171,11 +171,21 @@ module fakeram_256x64 (
   localparam logic [7:0] BASE_WORD = 8'hb7;
   localparam int         BASE_BIT = 26;
 
+  // Both cells of the idempotent couplings hold 0 in every background, because the stripes leave bits 0 and 1 low and
+  // the checkerboard leaves a bit low where bit and word numbers add up to an odd value. With the forcing word above
+  // the forced one, only element 3 (down r0 w1) then finds the set and only element 4 (down r1 w0) the clear.
+  localparam logic [7:0] FORCING_WORD = 8'hc5;
+  localparam int         FORCING_BIT = 0;
+  localparam logic [7:0] FORCED_WORD = 8'h3a;
+  localparam int         FORCED_BIT = 1;
+
   int number = -1;
   bit stuck_fault = 1'b0;      // one cell always reads STUCK_VALUE
   bit address_fault = 1'b0;    // words that differ only in ADDRESS_BIT share one cell
   bit coupling_fault = 1'b0;   // a write raising the aggressor bit inverts the victim bit
   bit npsf_fault = 1'b0;       // the base cell reads inverted while its four neighbours hold its complement
+  bit rise_fault = 1'b0;       // a write raising the forcing bit sets the forced bit
+  bit fall_fault = 1'b0;       // a write lowering the forcing bit clears the forced bit
   bit word_fault = 1'b0;       // a coupling between two bits of one word, drawn from the seed
   logic [1:0] word_kind;
   logic [7:0] word_address;
@@ -224,7 +234,10 @@ module fakeram_256x64 (
               address_fault |= kinds[i] == "address";
               coupling_fault |= kinds[i] == "coupling";
               npsf_fault |= kinds[i] == "npsf";
-              if (kinds[i] == "stuck" || kinds[i] == "address" || kinds[i] == "coupling" || kinds[i] == "npsf") begin
+              rise_fault |= kinds[i] == "rise_coupling";
+              fall_fault |= kinds[i] == "fall_coupling";
+              if (kinds[i] == "stuck" || kinds[i] == "address" || kinds[i] == "coupling" || kinds[i] == "npsf" ||
+                  kinds[i] == "rise_coupling" || kinds[i] == "fall_coupling") begin
                 fakeram_fault::placed[number] = 1'b1;
                 $display("fakeram_256x64: %s fault in SRAM %0d, %s", kinds[i], number, path);
               end
@@ -280,6 +293,16 @@ module fakeram_256x64 (
            !mem[AGGRESSOR_WORD][AGGRESSOR_BIT] && data[AGGRESSOR_BIT];
   endfunction
 
+  function automatic logic sets(logic [7:0] at, logic [63:0] data);
+    return rise_fault && !fakeram_fault::released && at == FORCING_WORD &&
+           !mem[FORCING_WORD][FORCING_BIT] && data[FORCING_BIT];
+  endfunction
+
+  function automatic logic clears(logic [7:0] at, logic [63:0] data);
+    return fall_fault && !fakeram_fault::released && at == FORCING_WORD &&
+           mem[FORCING_WORD][FORCING_BIT] && !data[FORCING_BIT];
+  endfunction
+
   // The victim takes its forced value after the word is written, in the same access
   function automatic logic [63:0] written(logic [7:0] at, logic [63:0] data);
     logic [63:0] word;
@@ -303,6 +326,8 @@ module fakeram_256x64 (
         if (couples(addr_in, wd_in)) begin
           mem[VICTIM_WORD][VICTIM_BIT] <= !mem[VICTIM_WORD][VICTIM_BIT];
         end
+        if (sets(addr_in, wd_in)) mem[FORCED_WORD][FORCED_BIT] <= 1'b1;
+        if (clears(addr_in, wd_in)) mem[FORCED_WORD][FORCED_BIT] <= 1'b0;
       end
     end
   end
