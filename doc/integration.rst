@@ -12,6 +12,50 @@ commit ``2a3cbe1`` (record ``closure``). "r17 sign-off" below is the release sig
 (``signoff run signoff/cbe.toml --release``, SIGNOFF PASS with 29 checks passed, record ``release``). The hand-off
 views were built from the same layout after that run and are written "r17 views".
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the release 1.0 frame (plan, section Release 1.2). It folds in release 1.1 and adds
+data backgrounds to BIST. For the top it changes the following:
+
+- The ``ID`` register reads 0x43424503. ``CTRL.SKIP_DIS`` behaves as in release 1.1.
+- A BIST run takes 17,923 ``clk`` cycles (15.93 us at 1.125 GHz) in place of 5,123, with ``in_ready`` low
+  throughout (interface note, section Memory BIST). Software that polls ``BIST`` for ``DONE`` needs no change other
+  than a longer time-out.
+- The abstract is unchanged. ``make frame`` rebuilt release 1.0 from its tag and found the ports, pin shapes, pin
+  order, outline and the supply mesh on V7 to M9 unchanged (sign-off's frozen check), the ten SRAMs at the same places
+  and orientations, the same special wiring of both supplies, and a ``cbe.lef`` byte for byte equal to release 1.0's
+  (run r22, record ``release12``).
+- The scan chains are longer, because the BIST words and ``SKIP_DIS`` add 126 flops, all on chains. Chains 0 to 6
+  hold 1,171 or 1,172 flops and chain 7 holds 54. The polarity of chains 2, 3 and 4 differs from release 1.0, so
+  the shift programs must be written again from the table below.
+- The Liberty, SPEF, netlist and constraint views are new. The ``dec_valid`` clock-to-output arc of the slow view
+  reads 536.8 ps late and 417.6 ps early, and of the fast view 294.7 ps and 240.1 ps (r21 views).
+
+.. list-table:: Scan chains of release 1.2 (r21 floorplan check and scan shift check, pins as release 1.0)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output
+   * - 0, 1, 3, 5
+     - ``clk``
+     - 1,171
+     - inverted
+   * - 2, 4, 6
+     - ``clk``
+     - 1,172
+     - true
+   * - 7
+     - ``reg_clk``
+     - 54
+     - true
+
+The figures in the sections below are those of release 1.0 where they name r17. Release 1.2's own timing, drop and
+power are in its record and in the README, and differ from release 1.0's by a few picoseconds and tenths of a
+percent.
+
 Release 1.1
 -----------
 
@@ -509,7 +553,7 @@ those of the interface note, sections Register port (west) and Memory BIST.
 1. With both resets released and every decision and winner stream accepted, read ``STATUS`` (0x0002) until ``IDLE``
    (bit 8) is 1.
 2. Write 0x00000001 to ``BIST`` (0x0003) to set ``START``.
-3. Read ``BIST`` until ``DONE`` (bit 1) is 1. A run takes 5,123 ``clk`` cycles (4.55 us at 1.125 GHz), during which
+3. Read ``BIST`` until ``DONE`` (bit 1) is 1. A run takes 17,923 ``clk`` cycles (15.93 us at 1.125 GHz), during which
    ``BUSY`` (bit 0) is 1 and ``in_ready`` is low.
 4. If ``REFUSED`` (bit 3) is 1, the block was not idle and nothing ran. Go back to step 1.
 5. ``PASS`` (bit 2) at 1 means that all ten SRAMs passed. Otherwise read ``BIST_FAIL`` (0x0004), whose bits 9 to 0

@@ -433,9 +433,9 @@ sets the SRAM's ``BIST_FAIL`` bit. When the run ends, ``BUSY`` falls, ``DONE`` r
 ``BIST_FAIL`` is zero. A start while the block is not idle sets ``REFUSED`` and does nothing else, and a start while
 BIST runs is ignored. BIST overwrites both the store and the above-row counts.
 
-Release 1.1 ran the solid and checkerboard backgrounds only (5,123 cycles). It missed a coupling between two bits of
-equal parity in one word where the victim takes the aggressor's value, since those two backgrounds always write such
-bits alike.
+Release 1.1 ran the solid and checkerboard backgrounds only (5,123 cycles). Those write the bits of equal parity in
+a word alike, so it missed a coupling between two such bits in which the victim reads the aggressor's value, or the
+aggressor's rise forces the victim to 1, or its fall forces it to 0.
 
 Requests that meet
 ------------------

@@ -493,14 +493,15 @@ twelve below on the RTL, and on the synthesized and final netlists from three ra
    * - ``regs``
      - Reset values, the whole lambda table, unmapped and read-only addresses, ``IN_EN`` low inside a macroblock,
        ``IDLE`` with a decision held, write-one-to-clear
-   * - ``bist +sram_fault=stuck,rise_coupling,fall_coupling +fault_sram=3,4,8``
-     - A stuck cell in SRAM 3 (store bank 1, odd) and the two idempotent couplings in SRAM 4 (store bank 2, even) and
-       SRAM 8 (above-row, even), then the BIST test
-   * - ``bist +sram_fault=coupling,npsf +fault_sram=4,7``
-     - A coupling fault in SRAM 4 (store bank 2, even) and a neighbourhood pattern sensitive fault in SRAM 7 (store
-       bank 3, odd), then the BIST test
-   * - ``bist +sram_fault=address +fault_sram=9``
-     - An address fault in SRAM 9 (above-row, odd), then the BIST test
+   * - ``bist +sram_fault=stuck,rise_coupling,fall_coupling +fault_sram=3,4,8 +word_fault=state,rise,fall
+       +word_fault_seed=1``
+     - A stuck cell in SRAM 3 (store bank 1, odd), the two idempotent couplings in SRAM 4 (store bank 2, even) and
+       SRAM 8 (above-row, even), and six drawn couplings within a word, then the BIST test
+   * - ``bist +sram_fault=coupling,npsf +fault_sram=4,7 +word_fault=state,rise,fall +word_fault_seed=2``
+     - A coupling fault in SRAM 4 (store bank 2, even), a neighbourhood pattern sensitive fault in SRAM 7 (store
+       bank 3, odd) and six drawn couplings within a word, then the BIST test
+   * - ``bist +sram_fault=address +fault_sram=9 +word_fault=state,rise,fall +word_fault_seed=6``
+     - An address fault in SRAM 9 (above-row, odd) and six drawn couplings within a word, then the BIST test
    * - ``resets``
      - Core resets at five points of the traffic, each followed by a beat in the first cycle after it, register
        writes around a core reset, a core reset during a read's acknowledge, and register port resets in mid-write
@@ -522,6 +523,14 @@ Only the checkerboard background surrounds a cell with its complement, and in Ma
 reads a cell in that state. A BIST whose backgrounds never make that pattern misses the ``npsf`` fault and fails
 its run.
 
+``+word_fault`` names kinds of coupling between two bits of one word: ``state`` (the victim reads the aggressor's
+value), ``rise`` (the aggressor's rise forces the victim to 1) and ``fall`` (its fall forces the victim to 0). Each is
+planted twice, once between bits of equal parity and once between bits of unequal parity, in SRAMs that no fixed
+fault of the run takes. The SRAM, the word and the pair come from ``+word_fault_seed`` through one draw that the model
+and the bench share, and the model prints each fault it takes. Seeds 1, 2 and 6 put a drawn fault in every SRAM. The
+solid and checkerboard backgrounds write bits of equal parity alike, so the three equal-parity faults of each run are
+found only by the column stripes.
+
 The two idempotent couplings hold the directions of elements 3 and 4. Every background has 0 in both of their cells,
 and the forcing word lies above the forced one, so only element 3 (down r0,w1) reads the forced cell after a set and
 only element 4 (down r1,w0) after a clear. A march that runs either element upward misses one of them.
@@ -531,7 +540,7 @@ Each of the three runs starts BIST once the resets have ended, with the block id
 BIST test on healthy SRAMs:
 
 - a start refused with a decision held, which keeps ``DONE`` and leaves ``PASS`` low;
-- a full run with a beat offered all along, which must pass with ``in_ready`` low for exactly 5,123 cycles, while a
+- a full run with a beat offered all along, which must pass with ``in_ready`` low for exactly 17,923 cycles, while a
   second start is ignored and ``LAMBDA`` and ``CTRL`` are written;
 - traffic over the above-row buffer after the run;
 - a start in the cycle that a macroblock's first beats are accepted;
@@ -539,11 +548,10 @@ BIST test on healthy SRAMs:
 
 A BIST that never reports a failure, or a start that leaves old fail bits set, fails all three runs.
 
-Both backgrounds write the bits of equal parity in a word alike, so a coupling that forces one such bit to the value
-just written to another in the same word is not found. The BIST unit bench covers coupling between neighbouring bits,
-which the checkerboard finds. Read-disturb and retention faults are not modelled, and neither are neighbourhood faults
-that need a mixed pattern of neighbours or a transition in one of them (active NPSF), which March C- with two
-backgrounds does not aim at.
+The drawn pairs are a sample of the 4,032 ordered pairs of a word. The BIST unit bench checks every operation of the
+sequence and two pairs that only one stripe separates (bits 20 and 22, bits 20 and 52). Inverting couplings within a
+word, read-disturb and retention faults are not modelled, and neither are neighbourhood faults that need a mixed
+pattern of neighbours or a transition in one of them (active NPSF), which March C- does not aim at.
 
 Unit interfaces
 ---------------

@@ -16,20 +16,3 @@ cbe,setup_slack_ns,0.032849
 cbe,synth_cells,35642
 cbe,timed_endpoints,51330
 cbe,wire_length_um,348395
-cbe_eco1,bench_decision_cycles,13
-cbe_eco1,bench_mb_cycles,210
-cbe_eco1,bench_virus_from_ns,2377
-cbe_eco1,bench_virus_to_ns,40150
-cbe_eco1,cell_area_um2,6351.86
-cbe_eco1,core_area_um2,24513.1
-cbe_eco1,die_area_um2,26244
-cbe_eco1,excepted_endpoints,327
-cbe_eco1,exceptions,12
-cbe_eco1,hold_slack_ns,0.015755
-cbe_eco1,max_delays_ns,0.8888
-cbe_eco1,period_ns,0.8888
-cbe_eco1,power_mw,42.3328
-cbe_eco1,setup_slack_ns,0.032856
-cbe_eco1,synth_cells,35774
-cbe_eco1,timed_endpoints,51333
-cbe_eco1,wire_length_um,348651
