@@ -38,6 +38,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The placed design after global placement (scan flops in, chains stitched) is what the floorplan check holds
 CHECK_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
 IMAGE_DEF ?= $(FLOW_RESULTS)/3_place.def
+IMAGE_WIDTH ?= 3000
 
 # FLOW INPUTS
 # The synthesized netlist enters the flow as its synthesis result. Both inputs are written only when their content
@@ -205,7 +206,12 @@ mode_timing:
 # Pictures are drawn by OpenROAD from the DEF
 images:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/images.tcl RUN_LOG_NAME_STEM=images \
-	  IMAGE_DEF=$(IMAGE_DEF) OPENROAD_EXE=openroad QT_QPA_PLATFORM=offscreen
+	  IMAGE_DEF=$(IMAGE_DEF) IMAGE_WIDTH=$(IMAGE_WIDTH) OPENROAD_EXE=openroad QT_QPA_PLATFORM=offscreen
+
+# The README's picture of the final layout
+layout_picture:
+	$(MAKE) --no-print-directory -f $(FLOW_MK) images IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_WIDTH=1000
+	cp $(FLOW_REPORTS)/6_final.png $(PROJECT_ROOT)/doc/layout.png
 
 # Static drop of one stage's database, fed at the bump pads. IR_ACTIVITY names the power-virus activity, a Tcl file
 # such as a sign-off run's activity/activity.tcl; without it every net toggles at a fifth of the clock rate.
