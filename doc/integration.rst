@@ -59,7 +59,8 @@ percent.
 Release 1.1
 -----------
 
-Release 1.1 is a metal-only change of release 1.0 (plan, section ECO 1). For the top it changes the following:
+Release 1.1 is a metal-only change of release 1.0 (plan, section ECO 1), rebuilt from the tag ``v1.1``. For the top
+it changed the following:
 
 - The ``ID`` register reads 0x43424502.
 - ``CTRL`` bit 1 is ``SKIP_DIS``, which reads back and resets to 0 with the core reset (interface note, section

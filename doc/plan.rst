@@ -190,7 +190,8 @@ Test
 Scan uses ASAP7's SDFH flops, which have only an inverting output. The plain flops are swapped by a script after the
 floorplan and stitched by location after the first global placement into eight chains: 0 to 6 for ``clk`` flops and 7
 for ``reg_clk`` flops. The two flops of each reset synchronizer stay off the chains. BIST runs March C- (``up w0; up
-r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) with solid and checkerboard backgrounds, at speed on all ten SRAMs.
+r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) over seven data backgrounds (solid, checkerboard and five column
+stripes, from release 1.2; release 1.0 ran the first two), at speed on all ten SRAMs.
 
 Floorplan
 ---------
@@ -331,7 +332,8 @@ ECO 1 (release 1.1)
 
 Release 1.1 adds ``CTRL.SKIP_DIS`` and reads ``ID`` 0x43424502 (interface note, sections Disabling skip and Register
 port). It is made as a metal-only change of the released layout, so that ``make`` still rebuilds release 1.0 from
-unchanged files:
+unchanged files. The files named below are those of the tag ``v1.1``, which rebuilds release 1.1; release 1.2 folds
+the change into ``rtl/`` (section Release 1.2):
 
 - ``rtl/`` stays as released. The RTL change is ``eco/rtl.patch`` and the testbench change ``eco/bench.patch``.
   ``make eco1-source`` copies the checkout into ``build/eco1/src`` and applies both, and ``make eco1-synth``
