@@ -235,3 +235,48 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 54.9% final, both
      - ``eco1``
+   * - r21, release 1.2: ``make layout`` of the folded RTL with seven-background BIST, the same scripts as release 1.0
+     - final, sign-off's timing, function, logic and layout checks passing
+     - +30.0 (sign-off)
+     - 0
+     - +14.8 (sign-off)
+     - 0
+     - 0
+     - 53.49% placed, 56% final
+     - ``release12``
+   * - r22, ``make frame``: release 1.0 rebuilt from ``v1.0`` (DEF as r17), frozen check and frame comparison of r21
+     - frozen 8 of 8, SRAMs, grid and abstract equal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release12``
+   * - r23, ``signoff run --only drc --seed N`` on the r21 layout for the seeds of the record's cover
+     - drc only; every full run passing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ``release12``
+   * - r24, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``2937602`` (release 1.2, DEF as r21)
+     - final, SIGNOFF PASS, every project check passing
+     - +30.0 (sign-off)
+     - 0
+     - +14.8 (sign-off)
+     - 0
+     - 0
+     - 53.49% placed, 55.6% final
+     - ``release12``
+   * - r25, ``signoff run signoff/cbe.toml --release`` on the r24 layout
+     - SIGNOFF PASS, 30 checks, ``record`` 19 of 19, pending list empty
+     - +30.0 (sign-off)
+     - 0
+     - +14.8 (sign-off)
+     - 0
+     - 0
+     - 55.6% final
+     - ``release12``
