@@ -306,11 +306,25 @@ layout but their pins, or over their blocked gaps.
 We first read the draws of seeds 1 to 110 and of the default without running the deck: each run was stopped once its
 windows were cut, and ``scripts/drc_windows.py`` placed each cut GDS on the grid. From those we chose, by greedy cover
 of the row windows, seeds 38, 60, 41, 69, 54, 40, 10, 95, 36, 7, 13, 39, 46, 49, 51, 98 and 99, and ran each in full
-(``signoff run signoff/cbe.toml --only drc --seed N -j 3``, its own ``--out``, the r21 layout) in 23 to 27 minutes.
-Every full run so far passed ``drc`` 3 of 3, with no marker outside the rules that stock blocks break.
+(``signoff run signoff/cbe.toml --only drc --seed N -j 3``, its own ``--out``, the r21 layout).
+All seventeen full runs passed ``drc`` 3 of 3 with no marker outside the rules that stock blocks break (0
+violations, 42,092 to 46,347 stock markers a run, 20 to 30 minutes each). Together with the default draw of r24 they
+cover 219 of the 222 row windows and 228 of the 297 windows (``scripts/drc_windows.py``, column and row from the
+south-west corner):
 
-With the default draw of r24 and the first eleven seeds (38, 60, 54, 69, 41, 95, 40, 10, 7, 13, 36), 213 of the 222
-row windows and 220 of the 297 windows were drawn. Seeds 39, 46, 49, 51, 98 and 99 were still running when this was
-written; by their cut windows they add (29,6), (30,0), (30,4), (32,0), (29,0) and (32,2). The three row windows
-(29,5), (30,5) and (31,0), at the east end of the die, fall in no draw of seeds 1 to 110 nor in the default one, so
-no seed that we know of reaches them.
+.. code-block:: text
+
+   union: 228 of 297 windows
+   windows holding standard-cell rows: 222
+   never drawn, holding rows: 3: 29,5 30,5 31,0
+   never drawn, no row: 66: 3,4 3,5 3,6 3,7 3,8 7,4 7,5 7,6 7,7 7,8 8,5 8,6 8,7 8,8 9,5 9,6 9,7 9,8 13,4 13,5 13,6
+       13,7 13,8 14,4 14,5 14,6 14,8 15,4 15,5 15,6 15,7 19,4 19,5 19,6 19,7 19,8 20,5 20,6 20,7 21,4 21,5 21,6 21,8
+       25,5 25,6 25,7 25,8 26,4 26,5 26,6 26,7 26,8 27,4 27,5 27,6 27,7 27,8 31,4 31,5 31,6 31,8 32,4 32,5 32,6 32,7
+       32,8
+
+The three row windows left are (29,5) and (30,5), in the channel between bank 3's two SRAMs, and (31,0) on the south
+edge below bank 3. None of them falls in any of the 111 draws that we read (the default and seeds 1 to 110), where
+a window drawn at random would almost surely have come up, so the draw appears not to take them and no further seed
+was run for them. Their neighbours (29,6), (30,4), (30,0) and (32,0) were drawn and are clean. The 66 windows without
+rows that were never drawn lie over the SRAMs, which have no layout in the GDS beyond their pins, or over the blocked
+gaps beside them.

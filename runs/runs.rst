@@ -253,8 +253,8 @@ named in the last column gives the paths, cause and fix.
      - n/a
      - n/a
      - ``release12``
-   * - r23, ``signoff run --only drc --seed N`` on the r21 layout for the seeds of the record's cover
-     - drc only; every full run passing
+   * - r23, ``signoff run --only drc --seed N`` on the r21 layout, seventeen seeds chosen to cover the row windows
+     - drc only; all seventeen passing, 219 of 222 row windows drawn with the default
      - n/a
      - n/a
      - n/a

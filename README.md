@@ -125,18 +125,18 @@ Closed:
 - Mutants: every survivor that the README listed for `--seed 2` and `--seed 3` has a test that catches it or a written
   proof of equivalence, and so has every survivor of the three draws on the release 1.2 RTL
   ([runs/release12.rst](runs/release12.rst), section Mutants).
-- DRC on the release 1.2 layout: the default draw and eleven further seeds, each passing with no marker outside the
-  rules that stock blocks break, drew 213 of the 222 windows that hold standard-cell rows (run r23, record
-  [runs/release12.rst](runs/release12.rst), section DRC windows).
+- DRC on the release 1.2 layout: the default draw and seventeen further seeds, each passing with no marker outside
+  the rules that stock blocks break, drew 219 of the 222 windows that hold standard-cell rows and 228 of all 297
+  (run r23, record [runs/release12.rst](runs/release12.rst), section DRC windows).
 - Hand-off views: `make views` builds the GDS, LEF, Liberty at SS and FF, the netlist, SPEF per corner and the SDC per
   mode, and reads every one back.
 - Releases 1.0 and 1.1 rebuild from their tags.
 
 Open and known weaknesses:
 
-- DRC windows: six more seeds that reach six of the nine row windows not yet drawn were still running when this
-  README was written. Three row windows, (29,5), (30,5) and (31,0) at the east end, fall in none of the 111 draws
-  read, so no known seed reaches them. The 75 windows without rows lie over the SRAMs or their blocked gaps.
+- DRC windows never drawn: three that hold rows, (29,5) and (30,5) in the channel between bank 3's SRAMs and (31,0)
+  on the south edge below it, fall in none of the 111 draws read (the default and seeds 1 to 110), so no known seed
+  reaches them. The other 66 hold no rows and lie over the SRAMs or their blocked gaps.
 - DRC and LVS decks: the DRC deck is the flow's, since ASAP7 has no sign-off deck. ASAP7 has no LVS deck either, so
   LVS traced metal and vias to the cells' pins and took the SRAMs as black boxes. The SRAMs' timing and power rest on
   a typical view only and are estimates.
