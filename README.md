@@ -66,7 +66,7 @@ against 409 spare cells. The record is [runs/release12.rst](runs/release12.rst).
 - `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `2937602` (run r24, 34 minutes) rebuilt the
   layout of r21 (DEF sha256 `1a7d1df61de6757a...`), passed every project check and gave
   `SIGNOFF PASS cbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`. The commits after
-  `2937602` change documents, run records, the figure record and the layout picture's target; no input of
+  `2937602` change documents, run records, the figure record and the layout picture's script and target; no input of
   synthesis, of the layout or of sign-off changed.
 - `signoff run signoff/cbe.toml --release` on that layout (run r25, 44 minutes) gave
   `SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the pending list empty, the
@@ -122,7 +122,7 @@ Closed:
   three equal-parity couplings. Sign-off's `faults` check plants the two-background march and a comparator blind to
   one bit, and the bench catches both.
 - The bench's scoreboard checks a winner stream of no words, which the `errors` run reaches twice.
-- Mutants: every survivor that the README listed for `--seed 2` and `--seed 3` has a test that catches it or a written
+- Mutants: every survivor that release 1.1 listed for `--seed 2` and `--seed 3` has a test that catches it or a written
   proof of equivalence, and so has every survivor of the three draws on the release 1.2 RTL
   ([runs/release12.rst](runs/release12.rst), section Mutants).
 - DRC on the release 1.2 layout: the default draw and seventeen further seeds, each passing with no marker outside
