@@ -168,7 +168,7 @@ The test command, which CI runs:
 It runs the reference model's tests, lint, the testbench (twelve runs, in Verilator), sign-off's function checks
 (design, bench, coverage, mutants), synthesis and its equivalence proof, the flow through placement with the
 placed-design and floorplan checks, the placed netlist's proof against the synthesized one, early sign-off on the
-placed DEF.
+placed DEF, the scan shift check on the placed netlist and the four-state run on the RTL.
 
 `make test`, and so CI, also runs every testbench run at three lanes (`make lanes3`) and the unit benches under
 `tests/unit` in the four-state simulator and in Verilator (`make unit`). `make signoff` runs the testbench at four
