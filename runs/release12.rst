@@ -1,5 +1,5 @@
-release12: release 1.2, an all-layer revision in the frame of release 1.0 (r21 to r25)
-======================================================================================
+release12: release 1.2, an all-layer revision in the frame of release 1.0 (r21 to r26)
+=======================================================================================
 
 Release 1.2 folds release 1.1 into ``rtl/`` and gives BIST five more data backgrounds, so that a coupling between any
 two bits of one word is found (plan, section Release 1.2; interface note, section Memory BIST). It is a new layout
@@ -328,3 +328,16 @@ a window drawn at random would almost surely have come up, so the draw appears n
 was run for them. Their neighbours (29,6), (30,4), (30,0) and (32,0) were drawn and are clean. The 66 windows without
 rows that were never drawn lie over the SRAMs, which have no layout in the GDS beyond their pins, or over the blocked
 gaps beside them.
+
+Rebuild of the tag (r26)
+------------------------
+
+``make signoff`` from a clean clone of the tag ``v1.2`` (``b273cc1``) took 29 minutes. It rebuilt the layout with the
+DEF checksum of r21 and r24 (sha256 ``1a7d1df61de6757a...``), every project check passed, and sign-off compared the
+figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   make signoff passed: SIGNOFF PASS, and check_floorplan  placed-checks  equivalence-final  scan-shift  fourstate-rtl  fourstate-final  slvt-share

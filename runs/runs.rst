@@ -280,3 +280,12 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 55.6% final
      - ``release12``
+   * - r26, ``make signoff`` from a clean checkout of the tag ``v1.2`` (``b273cc1``)
+     - final, SIGNOFF PASS, 30 checks, ``record`` 19 of 19, DEF as r24
+     - +30.0 (sign-off)
+     - 0
+     - +14.8 (sign-off)
+     - 0
+     - 0
+     - 55.6% final
+     - ``release12``

@@ -71,6 +71,9 @@ against 409 spare cells. The record is [runs/release12.rst](runs/release12.rst).
 - `signoff run signoff/cbe.toml --release` on that layout (run r25, 44 minutes) gave
   `SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the pending list empty, the
   locked limits compared and the `record` check holding all 19 figures to `runs/signoff.csv`.
+- `make signoff` from a clean checkout of the tag (run r26, 29 minutes) rebuilt the same layout (the same DEF
+  checksum), passed every project check and gave `SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna,
+  rebuilt, levels`, with the `record` check holding all 19 figures.
 - `make frame` (run r22) rebuilt release 1.0 from its tag in `build/release10` with r17's DEF checksum. Sign-off's
   frozen check (`signoff/cbe_frame.toml`) found ports, pins, pin order, outline and the layers V7 to M9 unchanged,
   and `scripts/compare_frame.py` found the ten SRAM places, the supply grid's special wiring and `cbe.lef` equal,
