@@ -120,12 +120,13 @@ if {$test_level} {
         error "the reset pins do not each reach one first stage of their synchronizers"
     }
 
-    # Asynchronous pin into the core reset synchronizer: bounded to one core period
-    set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
+    # Asynchronous pin into the core reset synchronizer: bounded to one core period of the speed grade
+    set_max_delay $grade_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
     # Asynchronous pin: no hold relation to clk
     set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
     # Asynchronous pin into the register port's reset synchronizers in reg_clk and clk: bounded to one core period
-    set_max_delay 888.8 -ignore_clock_latency -from [get_ports reg_rst_n] -to $port_reset_sync
+    # of the speed grade
+    set_max_delay $grade_period -ignore_clock_latency -from [get_ports reg_rst_n] -to $port_reset_sync
     # Asynchronous pin: no hold relation to either clock
     set_false_path -hold -from [get_ports reg_rst_n] -to $port_reset_sync
 }
@@ -159,14 +160,14 @@ if {![llength $core_ends] || ![llength $register_ends]} {
     error "no register port crossing found in u_regs"
 }
 
-# Request, address and data into clk: bounded to one core period, well inside the two clk cycles that the
-# synchronized request takes before the address and data are loaded
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks reg_clk] -to $core_ends
+# Request, address and data into clk: bounded to one core period of the speed grade, well inside the two clk cycles
+# that the synchronized request takes before the address and data are loaded
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks reg_clk] -to $core_ends
 # Request, address and data into clk: no hold relation between the clocks, and the host holds the fields until the
 # acknowledge
 set_false_path -hold -from [get_clocks reg_clk] -to $core_ends
-# Acknowledge and read data into reg_clk: bounded to one core period, far inside the two reg_clk cycles that the
-# synchronized acknowledge takes before the read data are loaded
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to $register_ends
+# Acknowledge and read data into reg_clk: bounded to one core period of the speed grade, far inside the two reg_clk
+# cycles that the synchronized acknowledge takes before the read data are loaded
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to $register_ends
 # Acknowledge and read data into reg_clk: no hold relation, and the read data are held until the request falls
 set_false_path -hold -from [get_clocks clk] -to $register_ends

@@ -1,5 +1,3 @@
-set core_period 888.8
-set register_period 5000.0
 set test_level 0
 
 # The flow reads a copy of this file from its results folder, so the shared part is also looked for beside the
@@ -8,4 +6,9 @@ set constraints [file dirname [info script]]
 if {![file exists [file join $constraints cbe_common.sdc]]} {
     set constraints [file dirname $::env(SDC_FILE)]
 }
+source [file join $constraints cbe_grade.sdc]
+# The core clock runs at the speed grade's period
+set core_period $grade_period
+set register_period 5000.0
+
 source [file join $constraints cbe_common.sdc]

@@ -19,6 +19,20 @@ FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/cbe/base
 FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/cbe/base
 NUM_CORES     ?= 4
 
+# SPEED GRADE
+# One layout serves both speed grades, and the flow builds it for the faster: every constraint that synthesis and
+# layout read takes the core clock's period from constraints/cbe_grade.sdc for this grade.
+export CBE_GRADE ?= 1200
+
+# The grade that synthesis targets, in a file that is written only when the grade changes
+GRADE_FILE := $(PROJECT_ROOT)/build/synth/grade
+$(GRADE_FILE): FORCE
+	mkdir -p $(@D)
+	echo $(CBE_GRADE) | cmp -s - $@ || echo $(CBE_GRADE) > $@
+
+.PHONY: FORCE
+FORCE:
+
 # The platform sets DONT_USE_CELLS itself, so the flow's list goes on the command line.
 # DFFHQx4 has no scan twin, and SDFH flops come in only through the scan swap.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -45,7 +59,7 @@ IMAGE_WIDTH ?= 3000
 # changes, because the flow redoes a stage by date: a synthesis run that gives the same netlist then leaves the
 # layout as it is, and one that changes it redoes every stage. The flow tracks neither the files that its
 # constraints source nor its own settings and hooks, so the constraint copy ends with their checksums, and a change
-# to any of them also redoes every stage.
+# to any of them also redoes every stage, as does another speed grade.
 FLOW_REPORT_SCRIPTS := images.tcl ir_map.tcl mode_timing.tcl netlist.tcl views.tcl check_views.tcl
 FLOW_SOURCES := $(filter-out $(SDC),$(wildcard $(PROJECT_ROOT)/constraints/*.sdc)) $(FLOW_CONFIG) \
   $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_REPORT_SCRIPTS)), \
@@ -56,9 +70,10 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC) $(FLOW_SOURCES)
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC) $(FLOW_SOURCES) FORCE
 	mkdir -p $(@D)
-	{ cat $(SDC); cd $(PROJECT_ROOT) && md5sum $(patsubst $(PROJECT_ROOT)/%,%,$(FLOW_SOURCES)) | sed 's/^/# /'; } > $@.new
+	{ cat $(SDC); echo "# speed grade $(CBE_GRADE)"; \
+	  cd $(PROJECT_ROOT) && md5sum $(patsubst $(PROJECT_ROOT)/%,%,$(FLOW_SOURCES)) | sed 's/^/# /'; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # STAGES

@@ -11,13 +11,19 @@ synth = "build/synth/cbe.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
-# FAULTS
-# BIST with only the solid and checkerboard backgrounds misses the drawn couplings between bits of equal parity
-[[fault]]
-patch = "tests/faults/two_backgrounds.patch"
-fails = "bench"
+# MODES
+# Each mode's constraints take the core clock's period from the speed grade that CBE_GRADE names: 888.8 ps at 1.125 GHz
+[[mode]]
+name = "func"
+sdc = ["constraints/cbe_func.sdc"]
+vars = { CBE_GRADE = "1125" }
 
-# A comparator blind to bit 37 misses the fixed stuck cell in SRAM 3
-[[fault]]
-patch = "tests/faults/comparator_ignores_bit.patch"
-fails = "bench"
+[[mode]]
+name = "shift"
+sdc = ["constraints/cbe_shift.sdc"]
+vars = { CBE_GRADE = "1125" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cbe_mbist.sdc"]
+vars = { CBE_GRADE = "1125" }

@@ -1,20 +1,18 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/cbe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cbe_shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/cbe_mbist.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+
+# FAULTS
+# BIST with only the solid and checkerboard backgrounds misses the drawn couplings between bits of equal parity
+[[fault]]
+patch = "tests/faults/two_backgrounds.patch"
+fails = "bench"
+
+# A comparator blind to bit 37 misses the fixed stuck cell in SRAM 3
+[[fault]]
+patch = "tests/faults/comparator_ignores_bit.patch"
+fails = "bench"
 
 # SCAN
 [[inserted]]
