@@ -8,7 +8,7 @@ EQCHECK ?= eqcheck
 OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
 
 # The tree builder spends skew on timing unless -max_skew bounds it. 30 ps is sign-off's skew window at the port
-# registers of a 888.8 ps clock.
+# registers (5% of the period or 30 ps, whichever is less) in either speed grade.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 
 TOOLS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -29,7 +29,8 @@ SLOW_LIBERTY := $(foreach vt,RVT LVT SLVT,\
 # SYNTHESIS
 # The netlist, its stages for the equivalence check, the reference design and the reports land in SYNTH_DIR.
 SYNTH_INPUTS := $(TOOLS_ROOT)/tools/tools.mk $(TOOLS_ROOT)/tools/synth.tcl $(TOOLS_ROOT)/constraints/cbe_func.sdc \
-  $(TOOLS_ROOT)/constraints/cbe_common.sdc $(TOOLS_ROOT)/design.json $(RTL_FILES)
+  $(TOOLS_ROOT)/constraints/cbe_common.sdc $(TOOLS_ROOT)/constraints/cbe_grade.sdc $(TOOLS_ROOT)/design.json \
+  $(TOOLS_ROOT)/build/synth/grade $(RTL_FILES)
 
 $(SYNTH_DIR)/cbe.v: $(SYNTH_INPUTS)
 	rm -f $@
