@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] vt_share.tcl]
+report_vt_share 1 "placement: resized and legalized"
+
 # SLICES
 # West to east: the control region, then four lane slices. Each slice ends halfway across the gap between two
 # SRAM pairs, as the floorplan cut them. The middle band lies halfway between the south edge and the SRAM row.

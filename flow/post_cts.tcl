@@ -21,8 +21,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_timing_helper
+source [file join [file dirname [info script]] vt_share.tcl]
+report_vt_share 2 "clock tree: setup and hold repair"
 source [file join [file dirname [info script]] bist_repair.tcl]
-repair_bist_setup
+repair_bist_setup 3 "clock tree"
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -1,8 +1,10 @@
 # BIST MODE SETUP
 # The same pass as after the tree, on global-route parasitics, with the moved cells' nets routed again
+source [file join [file dirname [info script]] vt_share.tcl]
+report_vt_share 5 "global route: repair"
 source [file join [file dirname [info script]] bist_repair.tcl]
 global_route -start_incremental
-repair_bist_setup
+repair_bist_setup 6 "global route"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_bist_repair.rpt
 estimate_parasitics -global_routing

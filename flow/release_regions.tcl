@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] vt_share.tcl]
+report_vt_share 0 "global placement"
+
 # RELEASE REGIONS
 # The regions steer only global placement, so that repair, the clock tree and legalization place cells freely
 set block [ord::get_db_block]
