@@ -64,9 +64,31 @@ unit:
 	bash scripts/run_unit.sh --four-state; four=$$?; bash scripts/run_unit.sh; two=$$?; \
 	[ $$four -eq 0 ] && [ $$two -eq 0 ]
 
-# Sign-off's function checks on the RTL: the bench, mutants and coverage
+# SPEED GRADES
+# One layout is judged at both grades, each by its own sign-off configuration
+SIGNOFF_CONFIGS := signoff/cbe.toml signoff/cbe_1200.toml
+SIGNOFF_CORES   ?= 6
+
+# signoff_each CHECKS OUT: one sign-off run for each configuration, side by side, each with its log in OUT
+define signoff_each
+	mkdir -p $(2); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config $(1) -j $(SIGNOFF_CORES) --out $(2)/$$name > $(2)/$$name.log 2>&1 & \
+	done; \
+	wait; \
+	failed=; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  cat $(2)/$$name.log; \
+	  grep -q '^SIGNOFF \(PASS\|PARTIAL\) ' $(2)/$$name.log || failed="$$failed $$name"; \
+	done; \
+	[ -z "$$failed" ] || { echo "sign-off failed for:$$failed"; exit 1; }
+endef
+
+# Sign-off's function checks on the RTL at both grades: the bench, mutants and coverage
 function:
-	signoff run signoff/cbe.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	$(call signoff_each,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(SIGNOFF_OUT)/function)
 
 # PLACED DESIGN
 # The flow must stop on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a floating
@@ -76,7 +98,7 @@ placed-checks: place
 	  CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(PROJECT_ROOT)/constraints/cbe_func.sdc
 
 early: place
-	signoff run signoff/cbe.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+	$(call signoff_each,--early $(PLACED_DEF),$(SIGNOFF_OUT)/early)
 
 # CONTINUOUS INTEGRATION
 test: model-test lint bench lanes3 unit function synth equivalence placed-checks check_floorplan equivalence-layout \
@@ -136,11 +158,26 @@ clean-layout:
 	rm -f $(SYNTH_DIR)/cbe.v
 	$(MAKE) --no-print-directory -f flow/flow.mk clean_flow
 
-# signoff_run CONFIG LOG: one sign-off run, whose verdict must be SIGNOFF PASS
-define signoff_run
-	signoff run $(1) $(SIGNOFF_FLAGS) 2>&1 | tee $(2); \
-	verdict=$$(grep '^SIGNOFF ' $(2) | tail -1); \
-	case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed sign-off of $(1) ($${verdict:-no verdict})";; esac
+# Both configurations run side by side, each in its default folder build/signoff/NAME. Each verdict must be SIGNOFF
+# PASS. Both runs rewrite runs/signoff.csv when recording, so their old rows are taken out first and each
+# configuration's rows must be back at the end.
+define signoff_both
+	case " $(SIGNOFF_FLAGS) " in *" --record "*) \
+	  grep -v "^\($(subst $(space),\|,$(basename $(notdir $(SIGNOFF_CONFIGS))))\)," runs/signoff.csv > runs/signoff.csv.new; \
+	  mv runs/signoff.csv.new runs/signoff.csv;; esac; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$name.log 2>&1 & \
+	done; \
+	wait; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  cat $(SIGNOFF_OUT)/$$name.log; \
+	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$$name.log | tail -1); \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed sign-off of $$name ($${verdict:-no verdict})";; esac; \
+	  case " $(SIGNOFF_FLAGS) " in *" --record "*) \
+	    grep -q "^$$name," runs/signoff.csv || failed="$$failed record of $$name";; esac; \
+	done
 endef
 
 signoff: clean-layout
@@ -150,8 +187,8 @@ signoff: clean-layout
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	mkdir -p $(SIGNOFF_OUT); \
-	$(call signoff_run,signoff/cbe.toml,$(SIGNOFF_OUT)/signoff.log); \
+	$(signoff_both); \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff passed: SIGNOFF PASS, and$(foreach check,$(OWN_CHECKS), $(check))"
+	echo "make signoff passed: SIGNOFF PASS for both grades, and$(foreach check,$(OWN_CHECKS), $(check))"
 
 .PHONY: equivalence-final scan-shift fourstate-final fourstate-rtl scan-shift-placed slvt-share clean-layout frame
