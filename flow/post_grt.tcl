@@ -10,3 +10,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# PORT BUFFERS
+# No repair follows, so each port must have its buffer by now
+source [file join [file dirname [info script]] port_buffers.tcl]
+check_port_buffers

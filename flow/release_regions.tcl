@@ -13,3 +13,7 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# PORT BUFFERS
+source [file join [file dirname [info script]] port_buffers.tcl]
+restore_port_buffers
