@@ -419,6 +419,126 @@ pin order, outline and the layers V7 to M9, and ``scripts/compare_frame.py`` com
 wiring of both supplies and the abstract, which is byte for byte that of release 1.0. Every other stage is rebuilt
 from the committed scripts. The run record is ``release12``.
 
+Release 1.3
+-----------
+
+Release 1.3 adds a 1.2 GHz speed grade. One layout is signed off at both grades: ``cbe`` at 1.125 GHz (888.8 ps) and
+``cbe_1200`` at 1.2 GHz (833.3 ps), each against its own limits, on the same files. The function, ports, register map
+and ``ID`` (0x43424503) stay those of release 1.2, since the grade is a property of the part and not of the block. The
+frame is release 1.0's, as in release 1.2. Each mode's constraints take the core period from one table of grades,
+``constraints/cbe_grade.sdc``, chosen by ``CBE_GRADE`` (1125 or 1200); synthesis and layout target 833.3 ps, and
+sign-off times the one layout at each grade.
+
+Timing budget at 833.3 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The corners, derates and uncertainties of the timing budget section stay. The neighbours keep their delays in ps,
+so the whole cut of 55.5 ps falls inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 888.8 ps grade
+     - 833.3 ps grade
+   * - Period
+     - 888.8
+     - 833.3
+   * - Setup uncertainty
+     - 27
+     - 27
+   * - Flop clock-to-Q and setup at SS
+     - about 110
+     - about 110
+   * - Derate on a full-period path (5%)
+     - about 40
+     - about 37
+   * - Left for logic and wire in a stage
+     - about 700
+     - about 660
+   * - South input: arrival after the mean clock arrival
+     - 356
+     - 356
+   * - South input: left to the input register
+     - about 420
+     - about 365
+   * - North output: external delay
+     - 400
+     - 400
+   * - North output: left after clock-to-Q
+     - about 380
+     - about 325
+   * - SRAM read: left after the SRAM's clock-to-Q (about 240 with the 10% derate)
+     - about 500
+     - about 445
+
+The south input path keeps its eight gate levels of candidate tracking in front of the input register, the outputs
+leave flops, and SRAM read data go straight into a register, so none of the three needs a change at 833.3 ps. Timed at
+0.8333 ns on the release 1.2 layout (run r27, below), the worst south input path keeps 54.8 ps (``in_valid`` to
+``u_input.in_ready_q``), the worst output 96.1 ps (``in_ready``), the worst SRAM read into the store 123.2 ps and into
+the BIST comparators 53.6 ps. The register port keeps its 2.5 ns each way on the 5 ns ``reg_clk``.
+
+Paths that fail at 833.3 ps on the release 1.2 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r27 rebuilds release 1.2 from its tag and times it with sign-off's ``slack`` check of ``cbe_1200`` in a folder of
+its own. Of 17,358 setup endpoints in ``func`` at SS, 21 fail, by up to 25.5 ps, and 75 more keep under 35 ps;
+``mbist`` shows the same worst path. ``scripts/slack_classes.py`` groups them by class, and ``scripts/path_detail.tcl``
+prints each class's worst path on the same files, with the same slack as sign-off's tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (endpoint from start point)
+     - Fail / under 35 ps
+     - Worst, ps
+     - Cause on the worst path
+     - Planned fix
+   * - Lane: ``level_sum`` from ``level_suffix``
+     - 11 / 7
+     - -25.5
+     - 23 stages, 790 ps of data: the suffix decode, then an adder chain of full adders (FAx1) and majority gates,
+       as synthesis built it for 888.8 ps
+     - Synthesis at 833.3 ps, which builds a shallower adder; the RTL split of the level sum across two edges is held
+       in reserve, since it moves the decision to edge 14
+   * - ``u_decide.luma_sum_q`` from ``u_nc.cand_kind``
+     - 1 / 5
+     - -15.4
+     - 21 stages, 761 ps: the candidate kind fans out (20 and 14 loads) into the group sums' select
+     - Synthesis at 833.3 ps; repair may then buffer the fan-out
+   * - ``u_decide.product_low_q`` from ``length_bits_q`` (lambda product)
+     - 2 / 7
+     - -10.3
+     - 22 stages, 755 ps: the low half of the lambda product
+     - Synthesis at 833.3 ps
+   * - ``u_decide.base_plain_q`` and ``base_chroma_q`` from ``run_length_q``
+     - 2 / 3
+     - -7.1
+     - 21 stages, 753 ps, 16 of them already SLVT
+     - Synthesis at 833.3 ps; no Vt is left to give
+   * - ``u_nc.deferred_bits`` from ``late_near_q``; ``u_nc.block_bits`` from ``near_q``
+     - 2 / 9
+     - -6.7
+     - 24 stages, 754 ps: the deferred neighbour count and the coefficient-token table
+     - Synthesis at 833.3 ps
+   * - Store write data into the SRAMs (``wd_in``) from ``write_word_q``
+     - 3 / 11
+     - -4.3
+     - 15 stages, 802 ps: the word crosses from lane 2's leaves to bank 3, through three repair buffers, the BIST data
+       select and six hold buffers that the SRAM's hold of about 50 ps needs
+     - Repair and placement at 833.3 ps: the hold chain stays, and the crossing needs fewer, stronger buffers
+   * - BIST write data into the SRAMs (``wd_in``) from ``u_mbist.busy_q``
+     - 0 / 15
+     - +9.1
+     - The BIST select fans out to all ten SRAMs' data selects
+     - None planned beyond repair at 833.3 ps
+
+Every class is logic or wire inside the block; none runs into a port or an SRAM pin that the frame fixes. The first
+attempt is therefore synthesis and layout at 833.3 ps on the unchanged RTL and frame, judged after the clock tree and
+at global route. A class that still fails gets, in this order, repair at its cause (sizing and Vt on its path, the
+placement of its registers), then the change in the RTL. The runs and their figures stand in the record of release
+1.3.
+
 Reference model and test vectors
 --------------------------------
 
