@@ -17,7 +17,8 @@ NETLIST       ?= $(SYNTH_DIR)/cbe.v
 SDC           ?= $(PROJECT_ROOT)/constraints/cbe_flow.sdc
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/cbe/base
 FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/cbe/base
-NUM_CORES     ?= 4
+# The layout repeats exactly only at a fixed thread count: release 1.3's was built with six
+NUM_CORES     ?= 6
 
 # SPEED GRADE
 # One layout serves both speed grades, and the flow builds it for the faster: every constraint that synthesis and
