@@ -6,6 +6,21 @@
 proc repair_bist_setup { order stage } {
   set ::clock_tree_built 1
   read_sdc $::env(MBIST_SDC)
+
+  # BIST CLOCK
+  # The select also holds BIST's own clock gate open. OpenSTA then drops the gate's unconditional arc from CLK to
+  # GCLK, because a conditional arc holds, and leaves every BIST register without a clock. The flow's timer keeps
+  # that arc and times them, and the pass stops if it ever does not, since repair would then miss the BIST paths.
+  set bist_clock_pins [get_pins -of_objects [get_cells u_mbist.*] -filter "is_clock"]
+  if {[llength $bist_clock_pins] == 0} {
+    utl::error FLW 945 "no BIST register found in u_mbist"
+  }
+  foreach pin $bist_clock_pins {
+    if {[llength [get_property $pin clocks]] == 0} {
+      utl::error FLW 946 "[get_full_name $pin] has no clock in BIST mode"
+    }
+  }
+
   repair_timing_helper -setup -sequence vt_swap,sizeup,swap -skip_buffer_removal -skip_size_down
   report_vt_share $order "$stage: BIST setup repair"
   unset_case_analysis [get_pins -of_objects [get_cells u_mbist.busy_q*] -filter "direction == output"]
