@@ -1,7 +1,8 @@
 """Worst BIST slack from a sign-off run's own timing tables.
 
-The flow's timer passes no clock through the BIST clock gate once mbist mode holds its enable high, so the BIST
-registers are timed only by sign-off. Its per-end slack table for each mode and corner gives the worst setup and hold
+OpenSTA passes no clock through the BIST clock gate once mbist mode holds its enable high, so a reader of the
+hand-off views leaves the BIST registers untimed; the layout flow's repair and sign-off time them. Sign-off's per-end
+slack table for each mode and corner gives the worst setup and hold
 from the sequencer, into the SRAM pins and into the comparators' fail bits. Exits 1 when a table or a path set is
 missing.
 
