@@ -17,7 +17,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1.125 GHz (888.8 ps). Every port except the register port is timed to it.
+     - Core clock, 1.125 GHz (888.8 ps) or, in the 1.2 GHz speed grade, 1.2 GHz (833.3 ps). Every port except the
+       register port is timed to it, with the same budgets in ps at either grade.
    * - ``rst_n``
      - in
      - Core reset, active low. Sampled by ``clk`` through two flops.
@@ -427,7 +428,7 @@ with 0 standing for ``D`` and 1 for its complement, and addresses 0 to 255 up or
     up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0)
 
 That is ten operations on each of 256 words, one a cycle, so a run takes 7 x 2,560 + 3 = 17,923 ``clk`` cycles
-(15.93 us at 1.125 GHz), of which three are the pipeline. ``in_ready`` stays low meanwhile, for exactly 17,923 cycles
+(15.93 us at 1.125 GHz, 14.94 us at 1.2 GHz), of which three are the pipeline. ``in_ready`` stays low meanwhile, for exactly 17,923 cycles
 when nothing else holds the input. Each read is compared in full with the word expected, and a difference in any bit
 sets the SRAM's ``BIST_FAIL`` bit. When the run ends, ``BUSY`` falls, ``DONE`` rises, and ``PASS`` is set if
 ``BIST_FAIL`` is zero. A start while the block is not idle sets ``REFUSED`` and does nothing else, and a start while
