@@ -289,3 +289,39 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 55.6% final
      - ``release12``
+   * - r27, release 1.2 rebuilt from ``v1.2`` (DEF as r21), sign-off ``slack`` of ``cbe_1200`` at 833.3 ps
+     - final, sign-off ``slack`` only
+     - -25.5 (sign-off, 833.3 ps; 21 endpoints)
+     - -215.3 (sign-off)
+     - +14.8 (sign-off)
+     - 0
+     - 0
+     - 55.55% final
+     - ``release13``
+   * - r28, synthesis and layout at 833.3 ps, release 1.2 RTL and frame
+     - final; its sign-off run was cut off by a stop of the machine, and its build lost
+     - +9.7 (flow, final report)
+     - 0
+     - +8.8 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - ``release13``
+   * - r29, r28's scripts with the SLVT tables of each repair step
+     - final, sign-off ``slack,clocks,electrical`` of both configurations; ``electrical`` fails on ``in_valid``'s buffer
+     - +16.1 at 833.3 ps, +71.6 at 888.8 ps (sign-off)
+     - 0
+     - +15.5 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - ``release13``
+   * - r30, input ports' buffers restored after global placement
+     - final; full sign-off of both configurations passes every check but ``record``
+     - +16.9 at 833.3 ps, +72.4 at 888.8 ps (sign-off)
+     - 0
+     - +17.4 (sign-off)
+     - 0
+     - 0
+     - 53.58% placed, 55.42% final
+     - ``release13``
