@@ -1,10 +1,12 @@
-# The hand-off views of one corner, read back by OpenROAD. The layout step times the final netlist with its SPEF and
-# checks the abstract. The model step, in a session of its own, times the Liberty view in a wrapper and holds its
-# arcs to the layout's. Each step prints PASS or FAIL for every item and ends in an error if any failed.
+# The hand-off views of one corner at one speed grade, read back by OpenROAD. The layout step times the final
+# netlist with its SPEF under the grade's constraints and checks the abstract. The model step, in a session of its
+# own, times the grade's Liberty view in a wrapper and holds its arcs to the layout's. Each step prints PASS or FAIL
+# for every item and ends in an error if any failed.
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
-set checks $views/check
+set grade $::env(CBE_GRADE)
+set checks $views/check/$grade
 file mkdir $checks
 set failed 0
 
@@ -120,7 +122,8 @@ switch $::env(CHECK_STEP) {
     verdict [expr {![llength $unannotated]}] spef \
       "[llength $unannotated] loaded nets without parasitics [lrange $unannotated 0 5]"
     lassign [dec_valid_arrival] late early
-    puts [format "layout %s clk->dec_valid: late %.1f ps, early %.1f ps" $corner $late $early]
+    puts [format "layout %s %s clk->dec_valid: late %.1f ps, early %.1f ps" $grade $corner $late $early]
+    set period [get_property [get_clocks clk] period]
 
     # The wrapper for the model step, with the block's own port declarations
     set file [open $checks/${design}_view.v w]
@@ -151,16 +154,16 @@ switch $::env(CHECK_STEP) {
       }
     }
     set file [open $checks/layout_$corner.txt w]
-    puts $file [list $late $early $ports $timed]
+    puts $file [list $late $early $ports $timed $period]
     close $file
   }
 
   constraints {
-    # One mode's constraints with the netlist and the slow corner's SPEF: the view, or with VIEW_SDC the source
-    # constraints, which the view must match. Either must read with no object that matches nothing and define both
-    # clocks; the make rule compares the counts of unconstrained endpoints and the worst slack of the two.
+    # One mode's constraints with the netlist and the slow corner's SPEF: with VIEW_SDC the source constraints at the
+    # grade, else the grade's view, which must match them. Either must read with no object that matches nothing and
+    # define both clocks. The source session runs first and keeps its counts for the view session to compare.
     set mode $::env(VIEW_MODE)
-    set sdc [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "$views/${design}_$mode.sdc"}]
+    set sdc [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "$views/$grade/${design}_$mode.sdc"}]
     set source [expr {[info exists ::env(VIEW_SDC)] ? "source" : "view"}]
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -185,23 +188,64 @@ switch $::env(CHECK_STEP) {
     set unconstrained 0
     regexp {There (?:is|are) (\d+) unconstrained endpoint} $setup_text match unconstrained
     verdict [expr {!$read_error && !$unmatched && "clk" in $clocks && "reg_clk" in $clocks}] sdc_${mode}_$source \
-      [format "%s: clocks %s, %d objects that match nothing%s" [file tail $sdc] $clocks $unmatched \
-        [expr {$read_error ? ", read failed: $message" : ""}]]
-    puts [format "COUNTS %s %s unconstrained %d setup %.2f hold %.2f" $mode $source $unconstrained \
-      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+      [format "%s at grade %s: clocks %s, %d objects that match nothing%s" [file tail $sdc] $grade $clocks \
+        $unmatched [expr {$read_error ? ", read failed: $message" : ""}]]
+    if { $read_error || "clk" ni $clocks || "reg_clk" ni $clocks } {
+      error "$sdc defines no clocks to compare"
+    }
+
+    # The grade shows in the core period and, in every mode, in the bound on the register port crossings
+    set crossing {}
+    foreach {launch capture} {reg_clk clk clk reg_clk} {
+      foreach path [find_timing_paths -path_delay max -from [get_clocks $launch] -to [get_clocks $capture]] {
+        lappend crossing [get_property $path slack]
+      }
+    }
+    if { ![llength $crossing] } {
+      error "no path crosses between clk and reg_clk"
+    }
+    set counts [dict create unconstrained $unconstrained \
+      setup [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+      hold [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+      period [format %.1f [get_property [get_clocks clk] period]] \
+      crossing [format %.2f [tcl::mathfunc::min {*}$crossing]]]
+    puts "COUNTS $grade $mode $source $counts"
+    set counts_file $checks/constraints_${mode}_source.counts
+    if { $source == "source" } {
+      set file [open $counts_file w]
+      puts $file $counts
+      close $file
+    } else {
+      # Setup within 0.5 ps and hold within 3 ps: the view fixes the reference register that its own session found
+      # at the mean clock arrival, and a new session may pick another with the same late arrival and an early
+      # arrival up to a few ps apart.
+      set file [open $counts_file]
+      set reference [read $file]
+      close $file
+      set differences {}
+      foreach {item tolerance} {unconstrained 0 setup 0.5 hold 3 period 0 crossing 0.5} {
+        if { abs([dict get $counts $item] - [dict get $reference $item]) > $tolerance } {
+          lappend differences "$item [dict get $counts $item] against [dict get $reference $item]"
+        }
+      }
+      verdict [expr {![llength $differences]}] sdc_${mode}_matches [format "grade %s, view gives %s%s" $grade \
+        $counts [expr {[llength $differences] ? ", and the source differs in [join $differences {, }]" : \
+          ", as does the source"}]]
+    }
   }
 
   model {
     # MODEL IN A WRAPPER
     set file [open $checks/layout_$corner.txt]
-    lassign [read $file] late early ports timed
+    lassign [read $file] late early ports timed period
     close $file
     read_lef $::env(TECH_LEF)
     read_lef $views/$design.lef
-    read_liberty $views/${design}_$corner.lib
+    set liberty $views/$grade/${design}_$corner.lib
+    read_liberty $liberty
     read_verilog $checks/${design}_view.v
     link_design ${design}_view
-    create_clock -name clk -period 888.8 [get_ports clk]
+    create_clock -name clk -period $period [get_ports clk]
     create_clock -name reg_clk -period 5000 [get_ports reg_clk]
     set_propagated_clock [all_clocks]
     set_load 5 [all_outputs]
@@ -210,7 +254,7 @@ switch $::env(CHECK_STEP) {
     set_timing_derate -early -cell_delay 0.95
     set_timing_derate -late -cell_delay 1.05
     lassign [dec_valid_arrival] model_late model_early
-    puts [format "model %s clk->dec_valid: late %.1f ps, early %.1f ps" $corner $model_late $model_early]
+    puts [format "model %s %s clk->dec_valid: late %.1f ps, early %.1f ps" $grade $corner $model_late $model_early]
     foreach {what model layout} [list late $model_late $late early $model_early $early] {
       verdict [expr {abs($model - $layout) <= max(5.0, 0.02 * $layout)}] arc_dec_valid \
         [format "%s clock-to-output %.1f ps against %.1f ps in the layout" $what $model $layout]
@@ -220,9 +264,12 @@ switch $::env(CHECK_STEP) {
     # Every port that the layout times needs its arc: clock-to-output on an output, setup and hold on an input.
     # The others are held constant in the functional mode or feed only the scan path that it turns off.
     set arcs {}
-    set file [open $views/${design}_$corner.lib]
+    set library {}
+    set file [open $liberty]
     while { [gets $file line] >= 0 } {
-      if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+      if { [regexp {^library \((\S+)\)} $line -> name] } {
+        set library $name
+      } elseif { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
         dict set arcs $pin {}
       } elseif { [regexp {timing_type : (\w+)} $line -> type] } {
         dict lappend arcs $pin $type
@@ -246,6 +293,9 @@ switch $::env(CHECK_STEP) {
       }
     }
     set untimed [lmap port $ports { expr {$port in $timed ? [continue] : $port} }]
+    # The arcs hardly depend on the period, so a view is known for its grade by its library name
+    verdict [expr {$library eq "${design}_${grade}_$corner"}] lib_grade \
+      [format "library %s in %s/%s, timed with clk at %.1f ps" $library $grade [file tail $liberty] $period]
     verdict [expr {![llength $bare]}] arcs \
       "[llength $timed] timed ports of [llength $ports], without their arc: [lrange $bare 0 9]"
     puts "untimed in the layout and the model: $untimed"
@@ -253,5 +303,6 @@ switch $::env(CHECK_STEP) {
 }
 
 if { $failed } {
-  error "$failed checks of the $corner views failed"
+  set subject [expr {$::env(CHECK_STEP) == "constraints" ? "$::env(VIEW_MODE) constraint view" : "$corner views"}]
+  error "$failed checks of the $grade $subject failed"
 }

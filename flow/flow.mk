@@ -117,8 +117,10 @@ $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
 
 # HAND-OFF VIEWS
 # From the final database of VIEW_RESULTS (the flow's own layout unless a caller names another), one session for
-# each step: the abstract, each corner's extracted parasitics and timing view, and each mode's constraints as this
-# layout resolves them. GDS and netlist are copied by content.
+# each step: the abstract, each corner's extracted parasitics, and for each speed grade each corner's timing view
+# and each mode's constraints as this layout resolves them. GDS and netlist are copied by content. Abstract, GDS,
+# netlist and parasitics serve every grade and lie in VIEWS_DIR, and each grade's timing and constraint views lie in
+# a folder named by the grade, such as build/views/1125.
 VIEWS_DIR    ?= $(PROJECT_ROOT)/build/views
 VIEW_CORNERS := slow fast
 VIEW_MODES   := func shift mbist
@@ -126,12 +128,28 @@ VIEW_RESULTS ?= $(FLOW_RESULTS)
 FINAL        := $(VIEW_RESULTS)/6_final
 VIEW_SCRIPT  := $(PROJECT_ROOT)/flow/views.tcl
 VIEW_TIMING_SDC := $(PROJECT_ROOT)/constraints/cbe_func.sdc
+GRADE_SOURCES := $(PROJECT_ROOT)/constraints/cbe_common.sdc $(PROJECT_ROOT)/constraints/cbe_grade.sdc
+
+# Every grade of the grade table, so that a grade added there also gets its views
+VIEW_GRADES := $(shell sed -n 's/^set grade_periods {\(.*\)}$$/\1/p' $(PROJECT_ROOT)/constraints/cbe_grade.sdc | \
+  awk '{for (i = 1; i < NF; i += 2) print $$i}')
+ifeq ($(strip $(VIEW_GRADES)),)
+$(error no speed grade found in the grade table constraints/cbe_grade.sdc)
+endif
+
 VIEW_FILES   := $(addprefix $(VIEWS_DIR)/cbe,.gds .v .lef) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/cbe_$(corner).lib $(VIEWS_DIR)/cbe_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/cbe_$(mode).sdc)
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/cbe_$(corner).spef) \
+  $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(grade)/cbe_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(grade)/cbe_$(mode).sdc))
 VIEW_RUN = $(ORFS) LOG_DIR=$(VIEWS_DIR)/logs run RUN_SCRIPT=$(VIEW_SCRIPT) VIEW_ODB=$(FINAL).odb VIEWS_DIR=$(VIEWS_DIR)
 
+# Timing and constraint views that named no grade were written at the flow's grade. They are removed, so that none
+# is taken for the 1.125 GHz view.
+UNGRADED_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/cbe_$(corner).lib $(VIEWS_DIR)/check/$(corner).passed) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/cbe_$(mode).sdc $(VIEWS_DIR)/check/sdc_$(mode).passed)
+
 view_files: $(VIEW_FILES)
+	rm -f $(UNGRADED_VIEWS)
 
 $(VIEWS_DIR)/cbe.gds: $(FINAL).gds
 	mkdir -p $(@D)
@@ -144,45 +162,58 @@ $(VIEWS_DIR)/cbe.v: $(FINAL).v
 $(VIEWS_DIR)/cbe.lef: $(FINAL).odb $(VIEW_SCRIPT)
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_abstract VIEW_STEP=abstract
 
-$(VIEWS_DIR)/cbe_%.lib $(VIEWS_DIR)/cbe_%.spef: $(FINAL).odb $(VIEW_SCRIPT) $(VIEW_TIMING_SDC) \
-    $(PROJECT_ROOT)/constraints/cbe_common.sdc
-	$(VIEW_RUN) CORNERS=$* RUN_LOG_NAME_STEM=views_timing_$* VIEW_STEP=timing VIEW_SDC=$(VIEW_TIMING_SDC)
+$(VIEWS_DIR)/cbe_%.spef: $(FINAL).odb $(VIEW_SCRIPT)
+	$(VIEW_RUN) CORNERS=$* RUN_LOG_NAME_STEM=views_parasitics_$* VIEW_STEP=parasitics
 
-# Port budgets are fixed at the slow corner's mean clock arrival
-$(VIEWS_DIR)/cbe_%.sdc: $(PROJECT_ROOT)/constraints/cbe_%.sdc $(PROJECT_ROOT)/constraints/cbe_common.sdc \
-    $(VIEWS_DIR)/cbe.v $(VIEWS_DIR)/cbe_slow.spef $(VIEW_SCRIPT)
-	$(VIEW_RUN) OPENROAD_EXE=openroad CORNERS=slow RUN_LOG_NAME_STEM=views_constraints_$* VIEW_STEP=constraints \
-	  VIEW_SDC=$< VIEW_SPEF=$(VIEWS_DIR)/cbe_slow.spef
-
-# OpenROAD reads the views back for each corner: the abstract with the kit, the netlist with its SPEF, and the
-# Liberty view in a wrapper, whose arcs must match the layout's timing.
+# OpenROAD reads the views back: the abstract with the kit, the netlist with each corner's SPEF under each grade's
+# constraints, each grade's Liberty view in a wrapper, whose arcs must match the layout's timing, and each grade's
+# constraint views against the source constraints at that grade.
 CHECK_VIEWS := $(PROJECT_ROOT)/flow/check_views.tcl
-VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/$(corner).passed) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/check/sdc_$(mode).passed) $(VIEWS_DIR)/check/gds.passed
+CHECK_RUN = $(ORFS) LOG_DIR=$(VIEWS_DIR)/logs OPENROAD_EXE=openroad run RUN_SCRIPT=$(CHECK_VIEWS) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_CHECKS := $(foreach grade,$(VIEW_GRADES), \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/$(grade)/$(corner).passed) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/check/$(grade)/sdc_$(mode).passed)) \
+  $(VIEWS_DIR)/check/gds.passed
 check_views: $(VIEW_CHECKS)
 
-# Each mode's constraint view with the netlist and the slow SPEF, in a session of its own
-# The view must time the layout as the source constraints do: the same unconstrained endpoints, setup within 0.5 ps
-# and hold within 3 ps. The view fixes the reference register that its own session found at the mean clock arrival;
-# a new session may pick another with the same late arrival and an early arrival up to a few ps apart.
-$(VIEWS_DIR)/check/sdc_%.passed: $(VIEWS_DIR)/cbe_%.sdc $(VIEWS_DIR)/cbe.v $(VIEWS_DIR)/cbe_slow.spef $(CHECK_VIEWS)
-	rm -f $@
-	$(ORFS) LOG_DIR=$(VIEWS_DIR)/logs OPENROAD_EXE=openroad run RUN_SCRIPT=$(CHECK_VIEWS) \
-	  RUN_LOG_NAME_STEM=check_views_sdc_$* CHECK_STEP=constraints VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR)
-	$(ORFS) LOG_DIR=$(VIEWS_DIR)/logs OPENROAD_EXE=openroad run RUN_SCRIPT=$(CHECK_VIEWS) \
-	  RUN_LOG_NAME_STEM=check_views_sdc_$*_source CHECK_STEP=constraints VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) \
-	  VIEW_SDC=$(PROJECT_ROOT)/constraints/cbe_$*.sdc
-	view=$$(grep -h "^COUNTS" $(VIEWS_DIR)/logs/check_views_sdc_$*.log | cut -d' ' -f4-); \
-	source=$$(grep -h "^COUNTS" $(VIEWS_DIR)/logs/check_views_sdc_$*_source.log | cut -d' ' -f4-); \
-	grep -h "^PASS\|^FAIL" $(VIEWS_DIR)/logs/check_views_sdc_$*.log $(VIEWS_DIR)/logs/check_views_sdc_$*_source.log > $@.log; \
-	if [ -n "$$view" ] && echo "$$view $$source" | awk '{exit !($$2 == $$8 && $$4 - $$10 <= 0.5 && $$10 - $$4 <= 0.5 \
-	    && $$6 - $$12 <= 3 && $$12 - $$6 <= 3)}'; then \
-	  echo "PASS sdc_$*_matches: view gives $$view, source gives $$source" >> $@.log; \
-	else \
-	  echo "FAIL sdc_$*_matches: view gives '$$view', source gives '$$source'" >> $@.log; \
-	fi; \
-	cat $@.log; ! grep -q "^FAIL" $@.log
-	mv $@.log $@
+# views_of_grade GRADE: the rules for one grade's views and their checks. Every session that writes or reads them
+# gets the grade as CBE_GRADE, which the constraints read.
+define views_of_grade
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/cbe_$(corner).lib): $(VIEWS_DIR)/$(1)/cbe_%.lib: \
+    $(VIEWS_DIR)/cbe_%.spef $(FINAL).odb $(VIEW_SCRIPT) $(VIEW_TIMING_SDC) $(GRADE_SOURCES)
+	$(VIEW_RUN) CBE_GRADE=$(1) CORNERS=$$* RUN_LOG_NAME_STEM=views_timing_$(1)_$$* VIEW_STEP=timing \
+	  VIEW_SDC=$(VIEW_TIMING_SDC)
+
+# Port budgets are fixed at the slow corner's mean clock arrival
+$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(1)/cbe_$(mode).sdc): $(VIEWS_DIR)/$(1)/cbe_%.sdc: \
+    $(PROJECT_ROOT)/constraints/cbe_%.sdc $(GRADE_SOURCES) $(VIEWS_DIR)/cbe.v $(VIEWS_DIR)/cbe_slow.spef $(VIEW_SCRIPT)
+	$(VIEW_RUN) CBE_GRADE=$(1) OPENROAD_EXE=openroad CORNERS=slow RUN_LOG_NAME_STEM=views_constraints_$(1)_$$* \
+	  VIEW_STEP=constraints VIEW_SDC=$$< VIEW_SPEF=$(VIEWS_DIR)/cbe_slow.spef
+
+# Each mode's source constraints and then its view, with the netlist and the slow SPEF, each in a session of its own.
+# The view session holds its counts to the source's.
+$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/check/$(1)/sdc_$(mode).passed): $(VIEWS_DIR)/check/$(1)/sdc_%.passed: \
+    $(VIEWS_DIR)/$(1)/cbe_%.sdc $(VIEWS_DIR)/cbe.v $(VIEWS_DIR)/cbe_slow.spef $(CHECK_VIEWS)
+	rm -f $$@ $(VIEWS_DIR)/check/$(1)/constraints_$$*_source.counts
+	$(CHECK_RUN) CBE_GRADE=$(1) RUN_LOG_NAME_STEM=check_views_sdc_$(1)_$$*_source CHECK_STEP=constraints \
+	  VIEW_MODE=$$* VIEW_SDC=$(PROJECT_ROOT)/constraints/cbe_$$*.sdc
+	$(CHECK_RUN) CBE_GRADE=$(1) RUN_LOG_NAME_STEM=check_views_sdc_$(1)_$$* CHECK_STEP=constraints VIEW_MODE=$$*
+	grep -h "^PASS\|^FAIL" $(VIEWS_DIR)/logs/check_views_sdc_$(1)_$$*_source.log \
+	  $(VIEWS_DIR)/logs/check_views_sdc_$(1)_$$*.log > $$@.log
+	cat $$@.log
+	! grep -q "^FAIL" $$@.log
+	mv $$@.log $$@
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/check/$(1)/$(corner).passed): $(VIEWS_DIR)/check/$(1)/%.passed: \
+    $(VIEWS_DIR)/cbe.lef $(VIEWS_DIR)/cbe.v $(VIEWS_DIR)/$(1)/cbe_%.lib $(VIEWS_DIR)/cbe_%.spef $(CHECK_VIEWS)
+	rm -f $$@
+	$(CHECK_RUN) CBE_GRADE=$(1) RUN_LOG_NAME_STEM=check_views_layout_$(1)_$$* CHECK_STEP=layout VIEW_CORNER=$$* \
+	  VIEW_SDC=$(VIEW_TIMING_SDC)
+	$(CHECK_RUN) CBE_GRADE=$(1) RUN_LOG_NAME_STEM=check_views_model_$(1)_$$* CHECK_STEP=model VIEW_CORNER=$$*
+	grep -h "^PASS\|^FAIL\|clk->dec_valid" $(VIEWS_DIR)/logs/check_views_layout_$(1)_$$*.log \
+	  $(VIEWS_DIR)/logs/check_views_model_$(1)_$$*.log > $$@
+endef
+$(foreach grade,$(VIEW_GRADES),$(eval $(call views_of_grade,$(grade))))
 
 # The GDS view in KLayout, against the abstract and the final DEF
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -192,17 +223,6 @@ $(VIEWS_DIR)/check/gds.passed: $(VIEWS_DIR)/cbe.gds $(VIEWS_DIR)/cbe.lef $(FINAL
 	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/flow/check_gds.py $< $(VIEWS_DIR)/cbe.lef $(FINAL).def cbe > $@.log
 	cat $@.log
 	mv $@.log $@
-
-$(VIEWS_DIR)/check/%.passed: $(VIEWS_DIR)/cbe.lef $(VIEWS_DIR)/cbe.v $(VIEWS_DIR)/cbe_%.lib $(VIEWS_DIR)/cbe_%.spef \
-    $(CHECK_VIEWS)
-	rm -f $@
-	$(ORFS) LOG_DIR=$(VIEWS_DIR)/logs OPENROAD_EXE=openroad run RUN_SCRIPT=$(CHECK_VIEWS) \
-	  RUN_LOG_NAME_STEM=check_views_layout_$* CHECK_STEP=layout VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
-	  VIEW_SDC=$(VIEW_TIMING_SDC)
-	$(ORFS) LOG_DIR=$(VIEWS_DIR)/logs OPENROAD_EXE=openroad run RUN_SCRIPT=$(CHECK_VIEWS) \
-	  RUN_LOG_NAME_STEM=check_views_model_$* CHECK_STEP=model VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR)
-	grep -h "^PASS\|^FAIL\|clk->dec_valid" $(VIEWS_DIR)/logs/check_views_layout_$*.log \
-	  $(VIEWS_DIR)/logs/check_views_model_$*.log > $@
 
 check_floorplan:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \

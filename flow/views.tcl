@@ -1,6 +1,8 @@
 # DESIGN
-# One step a session: the abstract, the timing view and parasitics of one corner, or the constraints of one mode.
-# With several corners loaded, every timing view would take the slow corner's clock-to-output.
+# One step a session: the abstract, the parasitics of one corner, the timing view of one corner at one speed grade,
+# or the constraints of one mode at one grade. With several corners loaded, every timing view would take the slow
+# corner's clock-to-output. The grade comes from CBE_GRADE, which the constraints read, and names the folder of its
+# views.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set views $::env(VIEWS_DIR)
@@ -44,23 +46,30 @@ switch $::env(VIEW_STEP) {
     close $file
   }
 
-  timing {
-    # Parasitics first, so that the port budgets count from the extracted clock arrivals. The kit has one set of
-    # extraction rules, so the corners' SPEF files hold the same values. The driving cells stay out, because the
-    # model writer would add their delay to every arc.
+  parasitics {
+    # The kit has one set of extraction rules, so the corners' SPEF files hold the same values
     set corner $::env(CORNERS)
     source $::env(LAYER_PARASITICS_FILE)
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $views/${design}_$corner.spef
+  }
+
+  timing {
+    # Parasitics first, so that the port budgets count from the extracted clock arrivals. The driving cells stay
+    # out, because the model writer would add their delay to every arc.
+    set corner $::env(CORNERS)
+    set grade $::env(CBE_GRADE)
     read_spef $views/${design}_$corner.spef
     set ::clock_tree_built 1
     set ::timing_view 1
     read_sdc $::env(VIEW_SDC)
     # Read again, because a load that the constraints set is timed wrongly until the parasitics are read anew
     read_spef $views/${design}_$corner.spef
-    write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+    file mkdir $views/$grade
+    write_timing_model -library_name ${design}_${grade}_$corner -cell_name $design $views/$grade/${design}_$corner.lib
 
-    # Clock-to-output at dec_valid for the log
+    # Grade and clock-to-output at dec_valid for the log
+    puts [format "speed grade %s: clk period %.1f ps" $grade [get_property [get_clocks clk] period]]
     report_checks -path_delay max -to [get_ports dec_valid] -format full_clock_expanded
   }
 
@@ -78,7 +87,10 @@ switch $::env(VIEW_STEP) {
     read_spef $::env(VIEW_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
-    write_sdc $views/[file tail $::env(VIEW_SDC)]
+    set grade $::env(CBE_GRADE)
+    file mkdir $views/$grade
+    write_sdc $views/$grade/[file tail $::env(VIEW_SDC)]
+    puts [format "speed grade %s: clk period %.1f ps" $grade [get_property [get_clocks clk] period]]
   }
 
   default {
