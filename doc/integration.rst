@@ -574,68 +574,80 @@ views contain the spare cells. A metal-only fix follows the plan, section Spare 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database and then reads each one back, one corner or mode at a time.
-The last row of the table holds the results of that read-back.
+``make views`` builds every view from the final database and then reads each one back, one corner, mode and speed
+grade at a time. One layout serves two speed grades, each judged by its own sign-off configuration, and the grades
+differ only in the period of ``clk``: 888.8 ps at 1.125 GHz and 833.3 ps at 1.2 GHz. The GDS, the abstract, the netlist and the parasitics
+describe the layout, so they serve both grades and are written once into ``build/views``. Each grade has its own
+Liberty and constraint views, written under its own constraints into a folder named by the grade:
+``build/views/1125`` for 1.125 GHz and ``build/views/1200`` for 1.2 GHz. Both folders hold the same file names, and
+each Liberty library is named by its grade and corner (``cbe_1125_slow``, ``cbe_1200_fast``).
 
-.. list-table:: Hand-off views (r17 views, built from the r17 layout)
+The figures of this section come from the views of both grades, built from a new build of the layout that the flow
+makes for 1.2 GHz (r30 views). Sign-off was not run on that build. The last row of the table holds the results of
+the read-back.
+
+.. list-table:: Hand-off views (r30 views)
    :header-rows: 1
 
    * - View
      - File
      - Built
-     - Corner or mode
+     - Grade, corner or mode
      - Checked when read back
    * - GDS
      - ``build/views/cbe.gds``
      - copied from the final layout's merged GDS whenever its content changes
-     - all
+     - both grades
      - read by KLayout. It must hold one top cell ``cbe`` with the abstract's outline and an instance for every
-       component of the final DEF, vias aside. It gave the outline (0,0;324,81) and 109,771 instances against 109,771
-       components. It is the file, with the same checksum, that r17 sign-off judged for DRC and LVS.
+       component of the final DEF, vias aside. It gave the outline (0,0;324,81) and 110,031 instances against
+       110,031 components.
    * - LEF
      - ``build/views/cbe.lef``
      - abstract of the final database, with every occupied layer obstructed over the outline and the M8 straps added
        to the supply pins beside the M9 straps
-     - all
-     - read with the kit's technology and cell LEFs. The macro is present, every signal pin lies on M1 to M7 and
-       touches the outline, VDD and VSS have pins on M8 and M9 and on no other layer, obstructions are present, and
-       the 570 signal pins match the 570 ports of the netlist.
+     - both grades
+     - read with the kit's technology and cell LEFs, once for each grade and corner. The macro is present, every
+       signal pin lies on M1 to M7 and touches the outline, VDD and VSS have pins on M8 and M9 and on no other layer,
+       obstructions are present, and the 570 signal pins match the 570 ports of the netlist. ``make frame`` found
+       the file byte for byte equal to release 1.0's abstract (r30 views).
    * - Liberty, slow
-     - ``build/views/cbe_slow.lib``
-     - timing model of the final netlist with its extracted parasitics, under the ``func`` constraints, with
+     - ``build/views/1125/cbe_slow.lib``, ``build/views/1200/cbe_slow.lib``
+     - timing model of the final netlist with its extracted parasitics, under the grade's ``func`` constraints, with
        propagated clocks and no input drivers
-     - SS, 0.63 V, 100 C, ``func``
-     - read alone in a wrapper of the block's ports, with 5 fF loads and 5% cell derates. The clock-to-output of
-       ``dec_valid`` must agree with the netlist's within the larger of 2% and 5 ps. It gave 534.1 ps late and
-       443.6 ps early against 534.1 and 443.7 ps. Every port that the netlist times has its arc (541 of 570). The
-       other 29 are the 11 ``reg_rdata`` bits that always read 0, the 16 unread ``reg_wdata`` bits, ``test_mode``
-       and ``test_scan_en``.
+     - each grade, SS, 0.63 V, 100 C, ``func``
+     - read alone in a wrapper of the block's ports, clocked at the grade's period, with 5 fF loads and 5% cell
+       derates. The library must be named by the folder's grade and the corner. The clock-to-output of ``dec_valid``
+       must agree with the netlist's within the larger of 2% and 5 ps. At both grades it gave 534.8 ps late and
+       412.4 ps early against 534.4 and 412.3 ps. Every port that the netlist times has its arc (541 of 570). The
+       other 29 are the 11 ``reg_rdata`` bits that always read 0, the 16 unread ``reg_wdata`` bits, ``test_mode`` and
+       ``test_scan_en``.
    * - Liberty, fast
-     - ``build/views/cbe_fast.lib``
+     - ``build/views/1125/cbe_fast.lib``, ``build/views/1200/cbe_fast.lib``
      - as the slow view
-     - FF, 0.77 V, 0 C, ``func``
-     - as the slow view, with 295.0 ps late and 240.6 ps early against 296.3 and 240.8 ps, and 541 of 570 ports
-       with their arcs
+     - each grade, FF, 0.77 V, 0 C, ``func``
+     - as the slow view, with 290.6 ps late and 232.4 ps early against 290.3 and 232.4 ps at both grades, and 541 of
+       570 ports with their arcs
    * - Netlist
      - ``build/views/cbe.v``
      - copied from the final netlist whenever its content changes
-     - all, scan chains stitched
-     - linked against each corner's Liberty, and its ports compared with the LEF pins. r17 sign-off proved the final
-       netlist equal to the RTL with ``test_scan_en`` low.
+     - both grades, scan chains stitched
+     - linked against each corner's Liberty, and its ports compared with the LEF pins. Sign-off proves the final
+       netlist equal to the RTL with ``test_scan_en`` low. That proof was not run on the r30 build.
    * - SPEF, slow and fast
      - ``build/views/cbe_slow.spef``, ``cbe_fast.spef``
-     - extracted from the final database
-     - SS and FF, from the kit's one set of extraction rules, and the two files hold the same values
+     - extracted from the final database, one session a corner
+     - both grades, SS and FF, from the kit's one set of extraction rules, and the two files hold the same values
      - read onto the netlist, where every net that has a load must carry parasitics. None was without.
    * - SDC by mode
-     - ``build/views/cbe_func.sdc``, ``cbe_shift.sdc``, ``cbe_mbist.sdc``
-     - each mode's constraints read by OpenROAD on the netlist view with the slow SPEF and written back, with the port
-       budgets tied to the register clock pin that OpenROAD finds nearest the mean arrival at SS
-     - ``func``, ``shift``, ``mbist``
-     - read with the netlist and the slow SPEF and compared with the source constraints read the same way. Both must
-       read with no object that matches nothing, and the view must give the same unconstrained endpoints, the worst
-       setup slack within 0.5 ps and the worst hold slack within 3 ps. The three views matched exactly, with 0, 3,523
-       and 791 unconstrained endpoints in ``func``, ``shift`` and ``mbist`` (see below).
+     - ``cbe_func.sdc``, ``cbe_shift.sdc`` and ``cbe_mbist.sdc`` in ``build/views/1125`` and in ``build/views/1200``
+     - each mode's constraints at the grade, read by OpenROAD on the netlist view with the slow SPEF and written back,
+       with the port budgets tied to the register clock pin that OpenROAD finds nearest the mean arrival at SS
+     - each grade, ``func``, ``shift``, ``mbist``
+     - read with the netlist and the slow SPEF and compared with the source constraints read the same way at the same
+       grade. Both must read with no object that matches nothing. The view must give the same unconstrained
+       endpoints and the same ``clk`` period, the worst setup slack and the worst slack between ``clk`` and
+       ``reg_clk`` within 0.5 ps, and the worst hold slack within 3 ps. All six views matched exactly, with 0, 3,773
+       and 1,042 unconstrained endpoints in ``func``, ``shift`` and ``mbist`` at both grades (see below).
    * - Drop maps
      - ``doc/ir/ir_final_VDD.png``, ``ir_final_VSS.png``
      - drawn from the flow's drop analysis of the r17 layout with the virus activity
@@ -643,32 +655,70 @@ The last row of the table holds the results of that read-back.
      - not a checked view. The maps before and after the grid fixes are ``ir_before_*`` (run r12) and
        ``ir_after_*`` (run r14).
    * - Read-back results
-     - ``build/views/check/slow.passed``, ``fast.passed``, ``gds.passed``, ``sdc_func.passed``, ``sdc_shift.passed``,
-       ``sdc_mbist.passed``
-     - the PASS and FAIL lines of the read-back, with the ``dec_valid`` arrivals and the counts that the SDC views
+     - ``slow.passed``, ``fast.passed``, ``sdc_func.passed``, ``sdc_shift.passed`` and ``sdc_mbist.passed`` in
+       ``build/views/check/1125`` and ``build/views/check/1200``, and ``build/views/check/gds.passed``
+     - the PASS and FAIL lines of the read-back, with the ``dec_valid`` arrivals and the figures that the SDC views
        were compared on
-     - SS, FF, every mode
-     - every item passed (r17 views)
+     - both grades, SS, FF, every mode
+     - every item passed (r30 views)
+
+Each grade's constraint views carry its period wherever the source constraints use it. In ``func`` and ``mbist``
+that is the ``clk`` period and the bound on the paths from the reset pins and across the register port. In
+``shift`` both clocks run at 10 ns at either grade, and the two grades' views differ only in the bound across the
+register port. ``reg_clk`` runs at 5 ns in ``func`` and ``mbist`` at both grades.
+
+.. list-table:: Constraint views by grade (r30 views)
+   :header-rows: 1
+
+   * - Grade
+     - Files
+     - ``clk`` period in ``func`` and ``mbist``
+     - ``clk`` period in ``shift``
+     - Bound on the reset pins and the register port crossings
+   * - 1.125 GHz
+     - ``build/views/1125/cbe_func.sdc``, ``cbe_shift.sdc``, ``cbe_mbist.sdc``
+     - 888.8 ps
+     - 10 ns
+     - 888.8 ps
+   * - 1.2 GHz
+     - ``build/views/1200/cbe_func.sdc``, ``cbe_shift.sdc``, ``cbe_mbist.sdc``
+     - 833.3 ps
+     - 10 ns
+     - 833.3 ps
+
+A view of the wrong grade fails the read-back. With the 1.2 GHz ``func`` and ``shift`` views and slow Liberty view
+copied into the 1.125 GHz folder, all three checks failed (r30 views):
+
+.. code-block:: text
+
+   FAIL sdc_func_matches: grade 1125, view gives unconstrained 0 setup 9.78 hold 28.25 period 833.3 crossing 579.22,
+        and the source differs in setup 9.78 against 65.28, period 833.3 against 888.8, crossing 579.22 against 634.72
+   FAIL sdc_shift_matches: grade 1125, view gives unconstrained 3773 setup 595.28 hold 28.53 period 10000.0
+        crossing 595.28, and the source differs in setup 595.28 against 650.78, crossing 595.28 against 650.78
+   FAIL lib_grade: library cbe_1200_slow in 1125/cbe_slow.lib, timed with clk at 888.8 ps
+
+The arcs of a Liberty view are delays and setup and hold times at the pins, which do not depend on the period. The
+two grades' views are equal but for their library names and the ``clk`` pin's minimum period, which reads 823.6 ps
+at SS at both grades (they differ by 0.0001 ps) and 526.5 ps at FF (r30 views). A level above therefore finds the same
+arcs at either grade, and the grade reaches it through the constraints that it times with.
 
 The reference register of each constraint view is the one that OpenROAD finds at the mean arrival on the netlist
-view, so a level above that reads the views with OpenSTA finds the same. In ``func`` and ``mbist`` it is
-``gen_lane[2].u_lane.block[58]`` for ``clk``, and in ``shift`` ``u_store.buffer_q[2][3]``, with ``u_regs.wdata_q[14]``
-for ``reg_clk`` in every mode. These names must survive in any netlist that the top times. Sign-off picks its own
-reference at each corner. In ``shift`` the view's register lies 3.8 ps before the SS mean that r17 sign-off measures,
-which the 10 ns period of that mode leaves without effect.
+view, so a level above that reads the views with OpenSTA finds the same. At both grades it is
+``u_decide.base_plain_q[9]`` for ``clk`` in ``func`` and ``mbist`` and ``u_nc.cand_hdr_bits[2]`` in ``shift``, with
+``u_regs.wdata_q[14]`` for ``reg_clk`` in every mode. These names must survive in any netlist that the top times.
+Sign-off picks its own reference at each corner.
 
 Note that OpenSTA passes no edge through a clock gate whose enable is held at 1 by case analysis. In ``shift`` the
 scan enable holds every clock gate open, so the registers and SRAMs behind the gates (the lanes, the lambda table and
-BIST among them) have no clock when a level above reads the views with OpenSTA. Their 3,523 endpoints, among them
-``test_scan_out[0]`` to ``test_scan_out[2]``, are then untimed. In ``mbist`` the BIST select register is held at 1,
-which holds BIST's own clock gate open, and the 791 endpoints of the BIST registers and the SRAM inputs that they
-drive are untimed in the same way (check_setup on the r17 views). Sign-off times all of them. In r17 sign-off
-``shift`` has +627.2 ps of setup at SS and the BIST paths into the SRAMs have +143.4 ps in ``mbist`` at SS.
+BIST among them) have no clock when a level above reads the views with OpenSTA. Their 3,773 endpoints are then
+untimed. In ``mbist`` the BIST select register is held at 1, which holds BIST's own clock gate open, and the 1,042
+endpoints of the BIST registers and the SRAM inputs that they drive are untimed in the same way (check_setup on the
+r30 views). Sign-off times all of them.
 
 The Liberty views model ``func`` only. ``mbist`` differs from it only inside the block, but ``shift`` runs at 10 ns
-and selects the scan paths. The top should time ``shift`` on the netlist with its SPEF and the ``shift`` SDC, bearing
-in mind the untimed endpoints above. The read-back compares only the one clock-to-output arc of ``dec_valid`` against
-the netlist. Other arcs are checked for presence, not value.
+and selects the scan paths. The top should time ``shift`` on the netlist with its SPEF and the grade's ``shift`` SDC,
+bearing in mind the untimed endpoints above. The read-back compares only the one clock-to-output arc of ``dec_valid``
+against the netlist. Other arcs are checked for presence, not value.
 
 Estimates and unchecked items
 -----------------------------
