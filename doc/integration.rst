@@ -3,14 +3,46 @@ Hymettus-CBE integration notes
 
 Hymettus-CBE is a flat ASAP7 block of 324.00 x 81.00 um that takes quantized coefficients from the transform array on
 its south edge, hands the winning candidate and its coefficients to the entropy coder on its north edge, and is
-controlled and tested from its west edge. It runs on ``clk`` at 1.125 GHz and ``reg_clk`` at 200 MHz, and it is fed
+controlled and tested from its west edge. It runs on ``clk`` at 1.125 GHz, or at 1.2 GHz in the faster speed grade,
+and on ``reg_clk`` at 200 MHz, and it is fed
 from VDD and VSS bumps directly above it. These notes give what the top level needs to place, feed, clock, time and
 test it. The behaviour at the ports is specified in the interface note and the design in the plan.
 
-Every figure names the run it comes from. The released layout is run r17, built by a clean ``make signoff`` from
-commit ``2a3cbe1`` (record ``closure``). "r17 sign-off" below is the release sign-off run on that layout
-(``signoff run signoff/cbe.toml --release``, SIGNOFF PASS with 29 checks passed, record ``release``). The hand-off
-views were built from the same layout after that run and are written "r17 views".
+Every figure names the run it comes from. The release 1.3 layout is run r31, built by a clean ``make signoff`` from
+commit ``9cf4ce5`` and signed off at both grades (record ``release13``); its hand-off views are written "r33 views".
+Figures that name r17 are release 1.0's: r17 was built by a clean ``make signoff`` from commit ``2a3cbe1`` (record
+``closure``), "r17 sign-off" is the release sign-off run on that layout (record ``release``), and "r17 views" its
+views.
+
+Release 1.3
+-----------
+
+Release 1.3 is one new layout of the release 1.0 frame that is signed off at two speed grades (plan, section Release
+1.3): 1.125 GHz, whose sign-off configuration is ``cbe``, and 1.2 GHz, ``cbe_1200``. Either product takes the same
+GDS, abstract, netlist and parasitics; only the Liberty and constraint views differ by grade. For the top it changes
+the following:
+
+- Function, ports, register map and ``ID`` (0x43424503) are release 1.2's. The decision still takes 13 cycles (11.6
+  ns at 1.125 GHz, 10.8 ns at 1.2 GHz), and a BIST run 17,923 cycles (15.93 us and 14.94 us).
+- The abstract ``cbe.lef`` is release 1.0's, byte for byte, and so are the ports, pin shapes, pin order, outline, SRAM
+  places and supply mesh (``make frame``, run r33).
+- The port budgets are the same in ps at both grades: inputs arrive 356 ps after the mean clock arrival and outputs
+  must be valid 400 ps before the next edge, so at 1.2 GHz the whole cut of 55.5 ps falls inside the block. At 1.2
+  GHz the worst south input keeps +64.5 ps (``in_kind[1]``), the ready inputs +44.4 ps (``dec_ready``), the outputs
+  +130.1 ps (``out_data[63]``) and the register port +696.7 ps (r30, identical DEF to r31).
+- The constraints of each grade are the same files, ``constraints/cbe_func.sdc``, ``cbe_mbist.sdc`` and
+  ``cbe_shift.sdc``, which take the core period from ``constraints/cbe_grade.sdc`` by ``CBE_GRADE`` (1125 or 1200).
+  A top reads them with the grade set, or takes the constraint views of its grade (section Hand-off views). Scan
+  shift (10 ns) and ``reg_clk`` (5 ns) are the same at both grades.
+- The virus run draws 42.17 mW at 1.125 GHz and 44.70 mW at 1.2 GHz (TT), with a static drop of 1.01% and 1.07% on
+  VDD and 0.76% and 0.81% on VSS, against 2.4% (r31).
+- The scan chains keep release 1.2's lengths and polarities (chains 0, 1, 3 and 5 of 1,171 flops and inverted, 2, 4
+  and 6 of 1,172 and true, chain 7 of 54 on ``reg_clk``, true), but the layout is new and its flops stand in a new
+  order along each chain (``scan_chains.txt`` of the flow's results lists it), so the shift programs must be written
+  again.
+
+Release 1.3's own timing, drop and power at both grades are in its record and in the README; the sections below keep
+release 1.0's figures where they name r17, except Hand-off views, which gives release 1.3's.
 
 Release 1.2
 -----------
@@ -582,11 +614,11 @@ Liberty and constraint views, written under its own constraints into a folder na
 ``build/views/1125`` for 1.125 GHz and ``build/views/1200`` for 1.2 GHz. Both folders hold the same file names, and
 each Liberty library is named by its grade and corner (``cbe_1125_slow``, ``cbe_1200_fast``).
 
-The figures of this section come from the views of both grades, built from a new build of the layout that the flow
-makes for 1.2 GHz (r30 views). Sign-off was not run on that build. The last row of the table holds the results of
-the read-back.
+The figures of this section come from the views of both grades that ``make frame`` built in run r33, from a clean
+clone of ``da9be68`` whose layout is r31's (the same DEF), which sign-off passed at both grades (r33 views). The last
+row of the table holds the results of the read-back.
 
-.. list-table:: Hand-off views (r30 views)
+.. list-table:: Hand-off views (r33 views)
    :header-rows: 1
 
    * - View
@@ -599,8 +631,8 @@ the read-back.
      - copied from the final layout's merged GDS whenever its content changes
      - both grades
      - read by KLayout. It must hold one top cell ``cbe`` with the abstract's outline and an instance for every
-       component of the final DEF, vias aside. It gave the outline (0,0;324,81) and 110,031 instances against
-       110,031 components.
+       component of the final DEF, vias aside. It gave the outline (0,0;324,81) and 109,975 instances against
+       109,975 components.
    * - LEF
      - ``build/views/cbe.lef``
      - abstract of the final database, with every occupied layer obstructed over the outline and the M8 straps added
@@ -609,7 +641,7 @@ the read-back.
      - read with the kit's technology and cell LEFs, once for each grade and corner. The macro is present, every
        signal pin lies on M1 to M7 and touches the outline, VDD and VSS have pins on M8 and M9 and on no other layer,
        obstructions are present, and the 570 signal pins match the 570 ports of the netlist. ``make frame`` found
-       the file byte for byte equal to release 1.0's abstract (r30 views).
+       the file byte for byte equal to release 1.0's abstract (r33).
    * - Liberty, slow
      - ``build/views/1125/cbe_slow.lib``, ``build/views/1200/cbe_slow.lib``
      - timing model of the final netlist with its extracted parasitics, under the grade's ``func`` constraints, with
@@ -617,22 +649,22 @@ the read-back.
      - each grade, SS, 0.63 V, 100 C, ``func``
      - read alone in a wrapper of the block's ports, clocked at the grade's period, with 5 fF loads and 5% cell
        derates. The library must be named by the folder's grade and the corner. The clock-to-output of ``dec_valid``
-       must agree with the netlist's within the larger of 2% and 5 ps. At both grades it gave 534.8 ps late and
-       412.4 ps early against 534.4 and 412.3 ps. Every port that the netlist times has its arc (541 of 570). The
+       must agree with the netlist's within the larger of 2% and 5 ps. At both grades it gave 523.3 ps late and
+       419.7 ps early against 524.2 and 419.8 ps. Every port that the netlist times has its arc (541 of 570). The
        other 29 are the 11 ``reg_rdata`` bits that always read 0, the 16 unread ``reg_wdata`` bits, ``test_mode`` and
        ``test_scan_en``.
    * - Liberty, fast
      - ``build/views/1125/cbe_fast.lib``, ``build/views/1200/cbe_fast.lib``
      - as the slow view
      - each grade, FF, 0.77 V, 0 C, ``func``
-     - as the slow view, with 290.6 ps late and 232.4 ps early against 290.3 and 232.4 ps at both grades, and 541 of
+     - as the slow view, with 298.6 ps late and 229.2 ps early against 298.8 and 229.4 ps at both grades, and 541 of
        570 ports with their arcs
    * - Netlist
      - ``build/views/cbe.v``
      - copied from the final netlist whenever its content changes
      - both grades, scan chains stitched
      - linked against each corner's Liberty, and its ports compared with the LEF pins. Sign-off proves the final
-       netlist equal to the RTL with ``test_scan_en`` low. That proof was not run on the r30 build.
+       netlist equal to the RTL with ``test_scan_en`` low (r31, ``rtl`` and ``equiv`` at both grades).
    * - SPEF, slow and fast
      - ``build/views/cbe_slow.spef``, ``cbe_fast.spef``
      - extracted from the final database, one session a corner
@@ -660,14 +692,14 @@ the read-back.
      - the PASS and FAIL lines of the read-back, with the ``dec_valid`` arrivals and the figures that the SDC views
        were compared on
      - both grades, SS, FF, every mode
-     - every item passed (r30 views)
+     - every item passed (r33 views)
 
 Each grade's constraint views carry its period wherever the source constraints use it. In ``func`` and ``mbist``
 that is the ``clk`` period and the bound on the paths from the reset pins and across the register port. In
 ``shift`` both clocks run at 10 ns at either grade, and the two grades' views differ only in the bound across the
 register port. ``reg_clk`` runs at 5 ns in ``func`` and ``mbist`` at both grades.
 
-.. list-table:: Constraint views by grade (r30 views)
+.. list-table:: Constraint views by grade (r33 views)
    :header-rows: 1
 
    * - Grade
@@ -687,7 +719,9 @@ register port. ``reg_clk`` runs at 5 ns in ``func`` and ``mbist`` at both grades
      - 833.3 ps
 
 A view of the wrong grade fails the read-back. With the 1.2 GHz ``func`` and ``shift`` views and slow Liberty view
-copied into the 1.125 GHz folder, all three checks failed (r30 views):
+copied into the 1.125 GHz folder, all three checks failed. This was shown on views that the same scripts wrote from
+an earlier build of the flow at 833.3 ps (commit ``d1db325``, before the port buffers were restored), whose figures
+these are:
 
 .. code-block:: text
 
@@ -698,14 +732,14 @@ copied into the 1.125 GHz folder, all three checks failed (r30 views):
    FAIL lib_grade: library cbe_1200_slow in 1125/cbe_slow.lib, timed with clk at 888.8 ps
 
 The arcs of a Liberty view are delays and setup and hold times at the pins, which do not depend on the period. The
-two grades' views are equal but for their library names and the ``clk`` pin's minimum period, which reads 823.6 ps
-at SS at both grades (they differ by 0.0001 ps) and 526.5 ps at FF (r30 views). A level above therefore finds the same
+two grades' views are equal but for their library names and the ``clk`` pin's minimum period, which reads 822.8 ps
+at SS and 538.1 ps at FF at both grades (r33 views). A level above therefore finds the same
 arcs at either grade, and the grade reaches it through the constraints that it times with.
 
 The reference register of each constraint view is the one that OpenROAD finds at the mean arrival on the netlist
 view, so a level above that reads the views with OpenSTA finds the same. At both grades it is
-``u_decide.base_plain_q[9]`` for ``clk`` in ``func`` and ``mbist`` and ``u_nc.cand_hdr_bits[2]`` in ``shift``, with
-``u_regs.wdata_q[14]`` for ``reg_clk`` in every mode. These names must survive in any netlist that the top times.
+``u_nc.win_count_q[0][4][11][0]`` for ``clk`` in ``func`` and ``mbist`` and ``u_nc.tag_q[1][36]`` in ``shift``, with
+``u_regs.rdata_q[9]`` for ``reg_clk`` in every mode (r33 views). These names must survive in any netlist that the top times.
 Sign-off picks its own reference at each corner.
 
 Note that OpenSTA passes no edge through a clock gate whose enable is held at 1 by case analysis. In ``shift`` the
@@ -713,7 +747,7 @@ scan enable holds every clock gate open, so the registers and SRAMs behind the g
 BIST among them) have no clock when a level above reads the views with OpenSTA. Their 3,773 endpoints are then
 untimed. In ``mbist`` the BIST select register is held at 1, which holds BIST's own clock gate open, and the 1,042
 endpoints of the BIST registers and the SRAM inputs that they drive are untimed in the same way (check_setup on the
-r30 views). Sign-off times all of them.
+r33 views). Sign-off times all of them.
 
 The Liberty views model ``func`` only. ``mbist`` differs from it only inside the block, but ``shift`` runs at 10 ns
 and selects the scan paths. The top should time ``shift`` on the netlist with its SPEF and the grade's ``shift`` SDC,

@@ -125,7 +125,8 @@ What each class needed:
 
 No class needed a change in the RTL or the frame, and no path that the frame fixes (a port or an SRAM pin) limits
 the grade: the worst south input keeps +51.5 ps and the worst output +118.9 ps at 833.3 ps (r29). The first attempt
-met the grade, so no second or third was run.
+met the grade, so no second or third was run. The RTL is release 1.2's, so the pipeline, the decision at edge 13
+and every port's cycle behaviour are unchanged, and the plan's review takes no new pass.
 
 SLVT share by repair step (r30)
 -------------------------------
@@ -276,3 +277,31 @@ endpoints unchecked and gave +103.2 ps into the SRAM pins; a generated clock on 
 20 minutes. Neither is in the views. In the BIST pass, 14 other endpoints have no setup check: the first stages of the
 three reset synchronizers and 11 upper bits of ``reg_rdata``, which tie cells drive. They were not examined further;
 sign-off's ``constrained`` check passes all 26 of its items in ``mbist``.
+
+Clean sign-off of both grades (r31)
+-----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ``9cf4ce5`` took 41 minutes with the layout and both
+configurations on one machine, beside other runs. It rebuilt the layout of r30 (DEF sha256 ``1a80b0d2d85700fe...``),
+ran every project check, then ``signoff/cbe.toml`` and ``signoff/cbe_1200.toml`` side by side with six threads each,
+and wrote each configuration's 17 figures to ``runs/signoff.csv`` under its own name:
+
+.. code-block:: text
+
+   PASS utilization: 53.58% (53.0 +-1.0)
+   check_floorplan: 34 passed, 0 failed
+   check_placed: 7 passed, 0 failed
+   [eqcheck] Verdict: EQUIVALENT (exit 0) ... register by register ... test_scan_en=0
+   PASS scan_shift: 8 chains, 8254 scan flops, lengths 54 to 1172, every pattern out after its chain's length and polarity
+   PASS fourstate (rtl): no unknown handshake output after reset, 348 clk and 62 reg_clk edges
+   PASS fourstate (.../6_final.def): no unknown handshake output after reset, 348 clk and 62 reg_clk edges
+   PASS slvt_share: 5.1% of 44456 cells are SLVT (LVT 4123, RVT 38064; ...), limit 35.0%
+   SIGNOFF PASS cbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS cbe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   make signoff passed: SIGNOFF PASS for both grades, and check_floorplan placed-checks equivalence-final scan-shift
+   fourstate-rtl fourstate-final slvt-share
+
+Its figures are r30's, since the DEF is the same. Coverage reads 99.7% of lines and 98.7% of branches with the bench
+at 888.8 ps, and 100% and 99.2% at 833.3 ps, where the four lines of the input unit's skid buffer that stay
+uncovered at 888.8 ps (a beat taken into the skid register while the port register is held, and the port register
+loaded from it) are reached: the bench's stimulus meets the core clock at other edges when the period changes. Mutants: 30 of 30 and 19 of 20 at both grades.
