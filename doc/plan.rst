@@ -539,6 +539,12 @@ at global route. A class that still fails gets, in this order, repair at its cau
 placement of its registers), then the change in the RTL. The runs and their figures stand in the record of release
 1.3.
 
+Outcome: the first attempt met the grade (runs r29 to r31). Every class passes at 833.3 ps, the lane's level sum with
++23.7 ps after synthesis built it three stages shorter, and the worst path is now the store's write data into bank 3's
+SRAM (+16.9 ps), behind the hold buffers that the SRAM's hold needs. The RTL, the pipeline and the decision at edge 13
+are unchanged, so the split of the level sum held in reserve was not needed and the interface note keeps its cycle
+behaviour.
+
 Reference model and test vectors
 --------------------------------
 

@@ -1,5 +1,5 @@
-release13: release 1.3, one layout signed off at 1.2 GHz and at 1.125 GHz (r27 to r30)
-=========================================================================================
+release13: release 1.3, one layout signed off at 1.2 GHz and at 1.125 GHz (r27 to r35)
+==========================================================================================
 
 Release 1.3 adds the 1.2 GHz speed grade (plan, section Release 1.3). The RTL, the bench, the ports, the register
 map and the frame are release 1.2's; synthesis and layout target 833.3 ps, and sign-off judges the one layout with
@@ -305,3 +305,41 @@ Its figures are r30's, since the DEF is the same. Coverage reads 99.7% of lines 
 at 888.8 ps, and 100% and 99.2% at 833.3 ps, where the four lines of the input unit's skid buffer that stay
 uncovered at 888.8 ps (a beat taken into the skid register while the port register is held, and the port register
 loaded from it) are reached: the bench's stimulus meets the core clock at other edges when the period changes. Mutants: 30 of 30 and 19 of 20 at both grades.
+
+Frame of release 1.0 and views of both grades (r33)
+---------------------------------------------------
+
+``make frame`` from a clean clone of ``da9be68`` took 45 minutes beside other runs. It rebuilt r31's layout (the same
+DEF), wrote and read back the views of both grades, rebuilt release 1.0 from its tag in ``build/release10`` (DEF
+sha256 ``d020eaca5c4d2f6c...``, r17's) with its own views, and held the new layout to it:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 132 s
+   PASS sram u_store.gen_bank\[3\].u_sram_odd.u_ram: ('FIXED', 302960, 36816, 'N') against ('FIXED', 302960, 36816, 'N')
+   PASS special wiring: 89390 lines against 89390, 0 differ
+   PASS abstract: 90585 bytes against 90585, identical
+   frame: 10 SRAMs, 0 differences
+
+The views' read-back passed every item at both grades (140 PASS lines, no FAIL). Each grade's constraint views
+matched its source constraints; at 1.2 GHz the ``func`` view gives 0 unconstrained endpoints, +10.89 ps setup and
++33.14 ps hold on the netlist with the slow SPEF, and at 1.125 GHz +66.39 ps and +33.14 ps (OpenROAD without
+sign-off's per-corner parasitics, so a few ps from sign-off's figures). The ``clk`` period is 888.8 ps in
+``build/views/1125`` and 833.3 ps in ``build/views/1200``, and the Liberty views of the two grades have the same arcs.
+The integration notes, section Hand-off views, give the files and figures.
+
+Release sign-off of both grades (r34)
+-------------------------------------
+
+``signoff run signoff/cbe.toml --release`` and ``signoff run signoff/cbe_1200.toml --release`` on r31's layout, side
+by side with six threads each and each with its own ``--out``, took 38 minutes. With the pending list empty:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cbe_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Each configuration's ``record`` check held its 19 figures to its own rows of ``runs/signoff.csv``, which r31 wrote.

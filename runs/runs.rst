@@ -325,3 +325,30 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 53.58% placed, 55.42% final
      - ``release13``
+   * - r31, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``9cf4ce5`` (release 1.3, DEF as r30)
+     - final, SIGNOFF PASS for ``cbe`` and ``cbe_1200``, every project check passing
+     - +72.4 at 888.8 ps, +16.9 at 833.3 ps (sign-off)
+     - 0
+     - +17.4 (sign-off)
+     - 0
+     - 0
+     - 53.58% placed, 55.42% final
+     - ``release13``
+   * - r33, ``make frame`` from a clean clone of ``da9be68``: r31's layout, views of both grades, release 1.0 from ``v1.0``
+     - frozen check PASS, SRAM places, supply wiring and abstract equal; every view read back
+     - as r31
+     - 0
+     - as r31
+     - 0
+     - 0
+     - as r31
+     - ``release13``
+   * - r34, ``signoff run`` of ``cbe`` and ``cbe_1200`` with ``--release`` on r31's layout
+     - SIGNOFF PASS at both grades, 30 checks each, ``record`` 19 of 19 each, pending list empty
+     - +72.4 at 888.8 ps, +16.9 at 833.3 ps (sign-off)
+     - 0
+     - +17.4 (sign-off)
+     - 0
+     - 0
+     - 55.42% final
+     - ``release13``
