@@ -343,3 +343,34 @@ by side with six threads each and each with its own ``--out``, took 38 minutes. 
    SIGNOFF PASS cbe_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Each configuration's ``record`` check held its 19 figures to its own rows of ``runs/signoff.csv``, which r31 wrote.
+
+DRC windows (r32)
+-----------------
+
+Sign-off's ``drc`` runs the flow's deck on 60 of the die's 297 windows (a 33 x 9 grid of 9.82 x 9.0 um), and
+``--seed`` draws others. The release 1.3 layout (r30, the same DEF as r31) has standard-cell rows in 222 windows.
+Run r32 ran release 1.2's seventeen seeds, chosen then by greedy cover of the row windows (38, 60, 41, 69, 54, 40, 10,
+95, 36, 7, 13, 39, 46, 49, 51, 98 and 99), each in full on the r30 layout (``signoff run signoff/cbe.toml --only drc
+--seed N -j 2``, its own ``--out``). All seventeen passed ``drc`` 3 of 3 with no marker outside the rules that stock
+blocks break (41,651 to 45,898 stock markers a run, 20 to 25 minutes each), as did the default draw in r31 (43,876
+markers). The draws depend on the layout as well as the seed, so they differ a little from release 1.2's. Together
+the eighteen cover 218 of the 222 row windows (``scripts/drc_windows.py``, column and row from the south-west corner):
+
+.. code-block:: text
+
+   union: 227 of 297 windows
+   never drawn: 70: 3,4 3,5 3,6 3,7 3,8 7,4 7,5 7,6 7,7 7,8 8,5 8,6 8,7 8,8 9,5 9,6 9,7 9,8 10,5 13,4 13,5 13,6 13,8
+       14,4 14,5 14,6 14,8 15,4 15,5 15,6 15,7 19,4 19,5 19,6 19,7 19,8 20,5 20,6 20,7 21,4 21,5 21,6 21,7 21,8 25,5
+       25,6 25,7 25,8 26,4 26,5 26,6 26,7 26,8 27,4 27,5 27,6 27,7 27,8 30,5 30,7 31,0 31,4 31,5 31,6 31,8 32,4 32,5
+       32,6 32,7 32,8
+   windows holding standard-cell rows: 222
+   never drawn, holding rows: 4: 10,5 30,5 30,7 31,0
+   never drawn, no row: 66: 3,4 3,5 3,6 3,7 3,8 7,4 7,5 7,6 7,7 7,8 8,5 8,6 8,7 8,8 9,5 9,6 9,7 9,8 13,4 13,5 13,6
+       13,8 14,4 14,5 14,6 14,8 15,4 15,5 15,6 15,7 19,4 19,5 19,6 19,7 19,8 20,5 20,6 20,7 21,4 21,5 21,6 21,7 21,8
+       25,5 25,6 25,7 25,8 26,4 26,5 26,6 26,7 26,8 27,4 27,5 27,6 27,7 27,8 31,4 31,5 31,6 31,8 32,4 32,5 32,6 32,7
+       32,8
+
+The four row windows left are (10,5), (30,5), (30,7) and (31,0). (30,5) and (31,0) were never drawn for release 1.2
+either, beside (29,5), which a draw now reaches; (10,5) and (30,7) were drawn then, on release 1.2's layout. No further
+seed was run for them. The 66 windows without rows that were never drawn lie over the SRAMs, which have no layout in
+the GDS beyond their pins, or over the blocked gaps beside them.

@@ -334,6 +334,15 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 53.58% placed, 55.42% final
      - ``release13``
+   * - r32, DRC of the r30 layout (DEF as r31) over release 1.2's seventeen seeds, ``--only drc --seed N``
+     - ``drc`` PASS in every run; with r31's default draw 218 of the 222 row windows drawn
+     - as r31
+     - 0
+     - as r31
+     - 0
+     - 0
+     - as r31
+     - ``release13``
    * - r33, ``make frame`` from a clean clone of ``da9be68``: r31's layout, views of both grades, release 1.0 from ``v1.0``
      - frozen check PASS, SRAM places, supply wiring and abstract equal; every view read back
      - as r31
