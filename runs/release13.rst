@@ -374,3 +374,19 @@ The four row windows left are (10,5), (30,5), (30,7) and (31,0). (30,5) and (31,
 either, beside (29,5), which a draw now reaches; (10,5) and (30,7) were drawn then, on release 1.2's layout. No further
 seed was run for them. The 66 windows without rows that were never drawn lie over the SRAMs, which have no layout in
 the GDS beyond their pins, or over the blocked gaps beside them.
+
+Rebuild of the tag (r35)
+------------------------
+
+``make signoff`` from a clean clone of the tag ``v1.3`` (``8056a6b``) took 33 minutes. It rebuilt the layout with the
+DEF checksum of r30 and r31 (sha256 ``1a80b0d2d85700fe...``), every project check passed, and each configuration's
+``record`` check compared its figures with its own rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cbe_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   make signoff passed: SIGNOFF PASS for both grades, and check_floorplan placed-checks equivalence-final scan-shift
+   fourstate-rtl fourstate-final slvt-share

@@ -361,3 +361,12 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 55.42% final
      - ``release13``
+   * - r35, ``make signoff`` from a clean checkout of the tag ``v1.3`` (``8056a6b``)
+     - final, SIGNOFF PASS for ``cbe`` and ``cbe_1200``, 30 checks each, ``record`` 19 of 19 each, DEF as r31
+     - +72.4 at 888.8 ps, +16.9 at 833.3 ps (sign-off)
+     - 0
+     - +17.4 (sign-off)
+     - 0
+     - 0
+     - 55.42% final
+     - ``release13``

@@ -56,7 +56,7 @@ whose section Release 1.3 gives what changes for the top.
 
 ## Release 1.3
 
-Release 1.3 is the commit tagged `v1.3`. The plan's section Release 1.3 derives the timing budget again at 833.3 ps and
+Release 1.3 is the commit tagged `v1.3` (`8056a6b`). The plan's section Release 1.3 derives the timing budget again at 833.3 ps and
 lists the paths that fail when release 1.2's layout is timed at 1.2 GHz (run r27: 21 endpoints fail by up to 25.5 ps
 and 75 more keep under 35 ps, in the lane's level sum, the decision unit's lambda product and group sums, the nC
 unit's deferred and block bits, and the write data into the SRAMs). Synthesis and layout at 833.3 ps on the unchanged
@@ -83,8 +83,10 @@ files.
   checksum). Sign-off's frozen check (`signoff/cbe_frame.toml`) found ports, pins, pin order, outline and V7 to M9
   unchanged, and `scripts/compare_frame.py` found the ten SRAM places, the supply grid's special wiring and `cbe.lef`
   equal, the abstract byte for byte (90,585 bytes).
-- `make signoff` from a clean checkout of the tag rebuilds this layout and signs off both grades; that run (r35) is
-  recorded in the commits after the tag.
+- `make signoff` from a clean checkout of the tag `v1.3` (`8056a6b`, run r35, 33 minutes) rebuilt the same layout
+  (the same DEF checksum), passed every project check and gave `SIGNOFF PASS cbe: 30 passed; not applicable: frozen,
+  antenna, rebuilt, levels` and `SIGNOFF PASS cbe_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
+  with each `record` check holding its 19 figures. The commits after the tag change the README and the records only.
 - DRC (run r32 and r31's default draw): the default draw and release 1.2's seventeen seeds, each passing `drc` with
   no marker outside the rules that stock blocks break, drew 218 of the 222 windows that hold standard-cell rows and 227
   of all 297.
