@@ -291,7 +291,7 @@ and wrote each configuration's 17 figures to ``runs/signoff.csv`` under its own 
    PASS utilization: 53.58% (53.0 +-1.0)
    check_floorplan: 34 passed, 0 failed
    check_placed: 7 passed, 0 failed
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... register by register ... test_scan_en=0
+   equivalence-final: the layout's netlist proved equal to the synthesized one, register by register, with test_scan_en at 0
    PASS scan_shift: 8 chains, 8254 scan flops, lengths 54 to 1172, every pattern out after its chain's length and polarity
    PASS fourstate (rtl): no unknown handshake output after reset, 348 clk and 62 reg_clk edges
    PASS fourstate (.../6_final.def): no unknown handshake output after reset, 348 clk and 62 reg_clk edges
