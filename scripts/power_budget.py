@@ -285,6 +285,9 @@ def budget(rows, netlist):
     missing = [name for name in netlist.cells if name not in rows]
     if missing:
         raise BudgetError(f"{len(missing)} netlist instances are not in the power table, first {missing[0]}")
+    unplaced = [name for name, (cell, _) in rows.items() if name not in netlist.cells and not PHYSICAL.match(cell)]
+    if unplaced:
+        raise BudgetError(f"{len(unplaced)} power table instances are not in the netlist, first {unplaced[0]}")
     differ = [name for name, cell in netlist.cells.items() if rows[name][0] != cell]
     if differ:
         name = differ[0]
