@@ -545,6 +545,179 @@ SRAM (+16.9 ps), behind the hold buffers that the SRAM's hold needs. The RTL, th
 are unchanged, so the split of the level sum held in reserve was not needed and the interface note keeps its cycle
 behaviour.
 
+Release 1.4
+-----------
+
+Release 1.4 is a power-recovery revision of release 1.3. The function, ports, register map, ``ID`` (0x43424503), each
+port's cycle behaviour with the decision at edge 13, the abstract and both speed grades stay, and the layout stays in
+release 1.0's frame. The power that the block draws is cut at its causes:
+
+- virus run (``test=virus``, the workload of the specification's limits): at least 10% below release 1.3 at each grade,
+  that is at most 40.2 mW at 1.2 GHz and 37.9 mW at 1.125 GHz, from each grade's sign-off power check;
+- typical run: at least 20% below release 1.3 on the same run at each grade.
+
+Throughput, SLVT share, utilization in the same outline and the drop must not get worse. Recovery may spend slack, and
+each mode's slack at each grade is reported against release 1.3.
+
+Typical workload
+~~~~~~~~~~~~~~~~
+
+The typical workload is the locked bench's run ``+test=stalls`` with its default seed, over the whole run. Of the
+bench's runs it is the one that stands for ordinary traffic:
+
+- it has idle cycles: source gaps on 6% of the beats (up to 6 cycles), gaps of 1 to 40 cycles before one macroblock in
+  ten, and back-pressure on both output ports, with holds of ``dec_ready`` and ``out_ready`` of 400 to 1,600 cycles;
+- 70% of its 44 macroblocks have a random count of 1 to 8 candidates, so most have fewer than eight;
+- its blocks are mostly zero or sparse: 55% of the candidates take the mixed style, in which a third of the blocks are
+  zero and a quarter have one to three small levels, and the rest mix edge, typical, dense, wide and sparse blocks.
+
+The other runs are sustained or maximal traffic (``sustained``, ``virus``), fixed vectors, or checks of corners,
+errors, registers, BIST and resets. The choice is fixed before the first attempt and is not changed afterwards. The
+power of this run is measured by sign-off's power check in the project's configurations ``signoff/cbe_typical.toml``
+and ``signoff/cbe_1200_typical.toml`` (``--only power`` with an ``--out`` of its own), which differ from the grades'
+configurations only in the power workload. The bench's random draws follow the clock period, so the run at 1.2 GHz
+carries 6,661 beats and the run at 1.125 GHz 5,934, and each grade is compared only with itself.
+
+Power budget of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power tables of the release 1.3 layout (run r35 for the virus, its typical runs for the typical column),
+grouped by ``scripts/power_budget.py``, in mW at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Virus 1.2 GHz
+     - Virus 1.125 GHz
+     - Typical 1.2 GHz
+     - Typical 1.125 GHz
+   * - SRAMs (8 store, 2 above-row)
+     - 15.45
+     - 14.64
+     - 7.71
+     - 6.97
+   * - Flops on the free-running clock (5,355)
+     - 8.95
+     - 8.41
+     - 8.10
+     - 7.59
+   * - Flops behind clock gates (2,889)
+     - 4.45
+     - 4.19
+     - 1.62
+     - 1.43
+   * - Clock buffers (433) and clock gates (67)
+     - 5.06
+     - 4.76
+     - 4.47
+     - 4.15
+   * - Repair buffers (3,262)
+     - 3.27
+     - 3.08
+     - 1.24
+     - 1.13
+   * - Hold buffers (3,911)
+     - 1.91
+     - 1.80
+     - 0.27
+     - 0.27
+   * - Port buffers and other logic
+     - 5.60
+     - 5.28
+     - 1.36
+     - 1.32
+   * - Total
+     - 44.70
+     - 42.17
+     - 24.78
+     - 22.87
+
+By unit at 1.2 GHz on the virus run, u_store draws 20.12 mW (its eight SRAMs 15.2), the four lanes 6.51, u_nc 3.41,
+u_input 2.22, u_decide 1.08 and the register file 0.13. The flow's own cells (clock tree, repair, hold and port
+buffers) draw 10.45. Leakage is 1.32 mW, of which the SRAMs hold 1.29, so the threshold voltage of the cells barely
+moves it. The free-running flops are u_nc's 1,998, u_store's 1,808, u_input's 789 and u_decide's 652, and 108 more in
+the spares, the register file and the synchronizers. A flop that holds its value draws about 1.4 uW at 1.2 GHz from
+its clock pin alone, and one behind a closed gate about 0.1 uW.
+
+Savings, in order of worth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Saving
+     - Cause
+     - Estimate at 1.2 GHz, virus / typical (mW)
+   * - Clock gates on the free-running registers of u_nc, u_store, u_input and u_decide
+     - 5,247 flops are clocked in every cycle, and most hold in most cycles
+     - 3 to 4.5 / 5 to 6, with up to 1 more in the leaf buffers behind closed gates
+   * - SRAM clock gates one level up the tree
+     - each SRAM's gate is a sink at its slice's leaves, so the SRAM is clocked about 130 ps after the registers
+       around it and its 708 hold buffers (chains of two to four) make that up
+     - 0.8 / 0.1, and the worst path at 1.2 GHz loses its hold chain
+   * - Scan-in hold buffers
+     - the flow's 20 ps hold margin, meant for long wires, also pads the short scan-in hops
+     - 0.14 / 0.06, and 1,448 cells
+   * - Clock-tree power
+     - 433 buffers, most BUFx8 to BUFx24 at the leaves, switching every cycle
+     - 0.5 / 1, after the gates
+   * - Repair buffers, and power recovery by sizing
+     - repair at 833.3 ps buffers long and high-fanout nets and sizes cells up, and gives nothing back
+     - 0.3 to 0.8 / 0.2
+   * - Data-path savings (for example, no SRAM write for an all-zero word)
+     - the store writes every word of every candidate
+     - none on the virus run, whose coefficients are never zero; about 1 to 2 on the typical run
+
+Clock gates
+^^^^^^^^^^^
+
+Each unit's registers are grouped by the cycles in which they can change. A group of about eight flops or more gets
+one gate of the kit (``cbe_clock_gate``), whose enable is 1 in every cycle in which a register of the group loads,
+and while reset is asserted. The enable may cover more cycles than that, and each register keeps its own load
+condition, so a register's value is the same in every cycle as in release 1.3. The new RTL is proved equal to release
+1.3's with each gate modelled as its enable. The gates' test enable is ``test_scan_en``, which opens every gate in
+``shift``, so that the gated flops shift on their chains. In ``mbist`` the units are idle and their gates stay
+closed, while BIST's own gate and the SRAMs' gates run as in release 1.3.
+
+A gate is a sink of its slice's leaf tree, and the tree builder hangs the gate's registers one gate and a subtree
+below it, so the gate is clocked up to about 150 ps ahead of the registers that launch its enable. An enable
+therefore has about 620 ps at 833.3 ps (the period less that skew, the gate's setup and the uncertainty), and each is
+kept to a registered valid or a few gates from one. The groups, their enables and the cycles in which they hold are
+listed below once the RTL stands.
+
+SRAM hold chains
+^^^^^^^^^^^^^^^^
+
+The SRAM's clock arrives through its wrapper's gate, which is a sink of the slice's leaf tree, so the SRAM is clocked
+one gate below the leaves, about 130 ps after the registers that drive its pins, and the SRAM's own hold of about 50 ps
+comes on top. The fix moves the gate up: its clock pin leaves the net while the tree is built and is then joined to
+its slice's tap, ahead of the leaf trees. The SRAM is then clocked a little before its registers, hold into its pins
+is met with few or no buffers, and the write data path into bank 3 at 1.2 GHz loses its chain. The SRAM read path
+gains the same time. The enable into the gate then has the leaf tree's latency less to reach it.
+
+Scan-in hold buffers
+^^^^^^^^^^^^^^^^^^^^
+
+The chains are stitched by location after global placement, in bands, so neighbours on a chain mostly share a leaf
+buffer. On the release 1.3 layout a hop without a hold buffer held at least 18 ps of hold at FF in ``shift``, and the
+1,373 hops with one single buffer would mostly have held as much without it: the buffers came from the flow's 20 ps
+margin. Each repair therefore leaves the scan-in pins out, and a pass of their own repairs those under 5 ps only.
+
+Clock tree and repair buffers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Behind closed gates, the leaf buffers stop too. The leaf sizes are judged again once the gates stand. Repair keeps
+each added buffer and upsized cell even where the path ends with slack to spare, so once timing is met the flow's
+power recovery slows the paths with slack by sizing (``RECOVER_POWER``), after global routing.
+
+Data path
+^^^^^^^^^
+
+A change in the data path changes a unit's function and is architecture, with a design-review pass. None is planned
+for the first attempt, since the virus run gains nothing from one, and the typical target is expected from the gates.
+Skipping the SRAM write of an all-zero word, with a flag in its place, is held in reserve for the typical target.
+
 Reference model and test vectors
 --------------------------------
 
