@@ -568,7 +568,7 @@ bench's runs it is the one that stands for ordinary traffic:
 - it has idle cycles: source gaps on 6% of the beats (up to 6 cycles), gaps of 1 to 40 cycles before one macroblock in
   ten, and back-pressure on both output ports, with holds of ``dec_ready`` and ``out_ready`` of 400 to 1,600 cycles;
 - 70% of its 44 macroblocks have a random count of 1 to 8 candidates, so most have fewer than eight;
-- its blocks are mostly zero or sparse: 55% of the candidates take the mixed style, in which a third of the blocks are
+- its blocks are mostly zero or sparse: 55% of the macroblocks take the mixed style, in which a third of the blocks are
   zero and a quarter have one to three small levels, and the rest mix edge, typical, dense, wide and sparse blocks.
 
 The other runs are sustained or maximal traffic (``sustained``, ``virus``), fixed vectors, or checks of corners,
