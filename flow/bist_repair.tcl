@@ -25,6 +25,8 @@ proc repair_bist_setup { order stage } {
   report_vt_share $order "$stage: BIST setup repair"
   unset_case_analysis [get_pins -of_objects [get_cells u_mbist.busy_q*] -filter "direction == output"]
   read_sdc $::env(FLOW_SDC)
+  exclude_scan_hold
   repair_timing_helper -hold
+  repair_scan_hold
   report_vt_share [expr {$order + 1}] "$stage: hold repair"
 }

@@ -31,10 +31,10 @@ set middle_y [expr {([$core yMin] + $sram_y) / 2.0 / $dbu}]
 
 # SRAM CLOCK PINS
 # Each SRAM is clocked by its wrapper's gate. Its clock pin leaves the net while the tree is built, so that the
-# builder makes no macro tree for it, and post_cts.tcl puts it back on the gate output. The gate's own clock pin
-# stays a sink of the register tree. An SRAM clock pin is 25 fF, which an ICGx1 drives with a slew of nearly
-# 400 ps at SS, so these gates become ICGx4.
+# builder makes no macro tree for it, and post_cts.tcl puts it back on the gate output. An SRAM clock pin is 25 fF,
+# which an ICGx1 drives with a slew of nearly 400 ps at SS, so these gates become ICGx4.
 set ::sram_clock_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -44,12 +44,22 @@ foreach inst [$block getInsts] {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       [$iterm getInst] swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+      lappend sram_gates [$iterm getInst]
     }
   }
   lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
   $pin disconnect
 }
 utl::info FLW 940 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# SRAM GATES
+# A gate at the leaves clocked its SRAM about 130 ps after the registers around it, and every SRAM input then
+# needed a chain of hold buffers. The gates leave the net too, and post_cts.tcl hangs each on its slice's tap, one
+# leaf tree earlier, so that the SRAM is clocked a little ahead of its registers.
+set ::sram_gate_clocks {}
+foreach gate $sram_gates {
+  [$gate findITerm CLK] disconnect
+}
 
 # TRUNK
 # clk enters at mid-length on the north edge and drops to a root buffer at the middle band. The root drives one
@@ -105,6 +115,16 @@ foreach iterm $sinks {
 }
 foreach name $slice_names count $moved {
   utl::info FLW 941 "Clock tap $name: $count sinks"
+}
+
+foreach gate $sram_gates {
+  set box [$gate getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set slice 0
+  while { $slice < 4 && $x >= [lindex $slice_edges [expr {$slice + 1}]] } {
+    incr slice
+  }
+  lappend ::sram_gate_clocks [list [$gate getName] [[lindex $tap_nets $slice] getName]]
 }
 
 # The builder makes the leaf trees under the taps and keeps the root and trunk as they stand
