@@ -11,6 +11,11 @@ OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
 # registers (5% of the period or 30 ps, whichever is less) in either speed grade.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 
+# The hold repair of the scan-in pins (flow/scan_hold.tcl) mends only the pins under its margin. Without the option
+# the layout tool pads every pin that meets hold by less than about 12 ps, which on one layout put 612 buffers on
+# scan-in pins that already met their 5 ps.
+export SCAN_HOLD_ARGS = -hold_missed_only
+
 TOOLS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 RTL_FILES  ?= $(addprefix $(TOOLS_ROOT)/,$(shell python3 -c 'import json; print(*json.load(open("$(TOOLS_ROOT)/design.json"))["files"])'))
 SYNTH_DIR  := $(TOOLS_ROOT)/build/synth
