@@ -4,7 +4,14 @@ source [file join [file dirname [info script]] vt_share.tcl]
 report_vt_share 5 "global route: repair"
 source [file join [file dirname [info script]] bist_repair.tcl]
 global_route -start_incremental
-repair_bist_setup 6 "global route"
+
+# POWER RECOVERY
+# Repair leaves upsized cells and fast thresholds on paths that end with slack to spare. Those paths are slowed down
+# to 5 ps of setup slack, which global routing underestimates by 10 to 30 ps on this block.
+repair_timing -recover_power 100 -setup_margin 5 -verbose
+report_vt_share 6 "global route: power recovery"
+
+repair_bist_setup 7 "global route"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_bist_repair.rpt
 estimate_parasitics -global_routing

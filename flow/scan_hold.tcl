@@ -2,9 +2,9 @@
 # A scan-in pin is fed from its neighbour's output over a short wire, which routing changes by a picosecond or two.
 # The flow's hold margin (HOLD_SLACK_MARGIN) allows for the long wires into the port registers and SRAM pins. On the
 # release 1.3 layout it gave 1,373 scan-in pins a hold buffer, and their hops held 18 ps or more at FF without one.
-# Each repair therefore leaves the scan-in pins out, and a pass of their own repairs those under 5 ps.
+# Each repair therefore leaves the scan-in pins out, and a pass of their own repairs those under 10 ps.
 # SCAN_HOLD_ARGS keeps that pass from padding the pins that already meet the margin.
-set ::scan_hold_margin 5
+set ::scan_hold_margin 10
 
 proc scan_input_pins { } {
   set pins {}

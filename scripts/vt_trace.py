@@ -11,7 +11,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-FLOW_STEPS = 8
+FLOW_STEPS = 9
 UNIT = re.compile(r"^(gen_lane\[[0-9]+\][./]u_lane|u_[a-z_]+)[./]")
 REPAIR = re.compile(r"^(hold|rebuffer|remap|split|load_slew|wire|max_length|max_cap|input|output|buffer|clone)[0-9]+$")
 CLOCK = re.compile(r"^(clkbuf|clkload|clk_|delaybuf|cts)")
