@@ -26,6 +26,13 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/cbe_nc.sv" -match "*'luma'[4,1:0]*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cbe_nc.sv" -match "*'both'[0]*"
 // The block index of the tag is not needed once the block is resolved.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cbe_nc.sv" -match "*'block'[65:61]*"
+// Register arrays are clock gated by entry or by group of entries, so each array is written under several gated clocks.
+lint_off -rule MULTIDRIVEN -file "*rtl/cbe_nc.sv" -match "*.own_count_q'*"
+lint_off -rule MULTIDRIVEN -file "*rtl/cbe_nc.sv" -match "*.win_count_q'*"
+lint_off -rule MULTIDRIVEN -file "*rtl/cbe_nc.sv" -match "*.win_bad_q'*"
+lint_off -rule MULTIDRIVEN -file "*rtl/cbe_nc.sv" -match "*.defer_token_q'*"
+lint_off -rule MULTIDRIVEN -file "*rtl/cbe_nc.sv" -match "*.defer_rest_q'*"
+lint_off -rule MULTIDRIVEN -file "*rtl/cbe_nc.sv" -match "*.defer_nonzero_q'*"
 
 // ACCUMULATOR AND COMPARE
 // An se() length of a wrapped QP delta is at most 11, which fits four bits.
