@@ -34,6 +34,16 @@ lint_off -rule MULTIDRIVEN -file "*rtl/cbe_nc.sv" -match "*.defer_token_q'*"
 lint_off -rule MULTIDRIVEN -file "*rtl/cbe_nc.sv" -match "*.defer_rest_q'*"
 lint_off -rule MULTIDRIVEN -file "*rtl/cbe_nc.sv" -match "*.defer_nonzero_q'*"
 
+// RESIDUAL STORE
+// Candidate entries and bank buffers are clock gated one by one.
+lint_off -rule MULTIDRIVEN -file "*rtl/cbe_store.sv" -match "*.first_q'*"
+lint_off -rule MULTIDRIVEN -file "*rtl/cbe_store.sv" -match "*.final_q'*"
+lint_off -rule MULTIDRIVEN -file "*rtl/cbe_store.sv" -match "*.intra16_q'*"
+lint_off -rule MULTIDRIVEN -file "*rtl/cbe_store.sv" -match "*.stored_q'*"
+lint_off -rule MULTIDRIVEN -file "*rtl/cbe_store.sv" -match "*.buffer_q'*"
+lint_off -rule MULTIDRIVEN -file "*rtl/cbe_store.sv" -match "*.write_row_q'*"
+lint_off -rule MULTIDRIVEN -file "*rtl/cbe_store.sv" -match "*.write_parity_q'*"
+
 // ACCUMULATOR AND COMPARE
 // An se() length of a wrapped QP delta is at most 11, which fits four bits.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cbe_decide.sv" -match "*'length'[5:4]*"
