@@ -100,9 +100,9 @@ fi
 bench lane cbe_lane_tb "" \
   "cbe_clock_gate cbe_lane_level cbe_lane_run cbe_lane_token cbe_lane_zeros cbe_lane" \
   "+vectors=$build/lane"
-bench input cbe_input_tb "" "cbe_input" \
+bench input cbe_input_tb "" "cbe_clock_gate cbe_input" \
   +test=backtoback +test=errors +test=stalls
-bench input_lanes3 cbe_input_tb "LANES=3" "cbe_input" \
+bench input_lanes3 cbe_input_tb "LANES=3" "cbe_clock_gate cbe_input" \
   +test=backtoback +test=errors +test=stalls
 bench store cbe_store_tb "" "cbe_clock_gate cbe_sram_256x64 cbe_input cbe_store" \
   +test=backtoback +test=rate +test=stalls +test=errors +test=bist

@@ -970,6 +970,7 @@ module cbe_decide_tb;
   cbe_decide u_decide (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (1'b0),
     .block_valid      (block_valid),
     .block_cand       (block_cand),
     .block_group      (block_group),

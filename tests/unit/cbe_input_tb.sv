@@ -61,6 +61,7 @@ module cbe_input_tb;
   cbe_input #(.LANES(LANES)) dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (1'b0),
     .in_valid         (in_valid),
     .in_ready_q       (in_ready),
     .in_coeff         (in_coeff),

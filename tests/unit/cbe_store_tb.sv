@@ -65,6 +65,7 @@ module cbe_store_tb;
   cbe_input #(.LANES(4)) u_input (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (1'b0),
     .in_valid         (in_valid),
     .in_ready_q       (in_ready),
     .in_coeff         (in_coeff),
