@@ -153,6 +153,36 @@ scan-shift-placed: place
 slvt-share:
 	tclsh scripts/slvt_share.tcl $(FINAL_DEF)
 
+# POWER
+# The typical workload's power at both grades, each in a folder of its own, and the leakage at SS and FF, which are
+# recorded only. Each power table is then grouped by unit and group.
+TYPICAL_CONFIGS := signoff/cbe_typical.toml signoff/cbe_1200_typical.toml
+FINAL_NETLIST   := $(FLOW_RESULTS)/6_final.v
+
+typical:
+	mkdir -p $(SIGNOFF_OUT)/typical
+	for config in $(TYPICAL_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --only power -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/typical/$$name \
+	    > $(SIGNOFF_OUT)/typical/$$name.log 2>&1 & \
+	done; \
+	wait; \
+	failed=; \
+	for config in $(TYPICAL_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  grep '^figures:' $(SIGNOFF_OUT)/typical/$$name.log; \
+	  grep -q '^PASS  power' $(SIGNOFF_OUT)/typical/$$name.log || failed="$$failed $$name"; \
+	  python3 scripts/power_budget.py $(SIGNOFF_OUT)/typical/$$name/power/instances.tsv --netlist $(FINAL_NETLIST) \
+	    > $(SIGNOFF_OUT)/typical/$$name.budget.txt || failed="$$failed $$name-budget"; \
+	done; \
+	[ -z "$$failed" ] || { echo "typical power failed for:$$failed"; exit 1; }
+
+leakage:
+	for corner in SS FF; do \
+	  CORNER=$$corner NETLIST=$(FINAL_NETLIST) FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit scripts/leakage.tcl \
+	    2>&1 | grep '^leakage\|^Error' || exit 1; \
+	done
+
 # A clean build folder: the synthesized netlist and every stage of the layout are made again
 clean-layout:
 	rm -f $(SYNTH_DIR)/cbe.v
@@ -191,4 +221,5 @@ signoff: clean-layout
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed: SIGNOFF PASS for both grades, and$(foreach check,$(OWN_CHECKS), $(check))"
 
-.PHONY: equivalence-final scan-shift fourstate-final fourstate-rtl scan-shift-placed slvt-share clean-layout frame
+.PHONY: equivalence-final scan-shift fourstate-final fourstate-rtl scan-shift-placed slvt-share clean-layout frame \
+  typical leakage
