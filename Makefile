@@ -154,8 +154,8 @@ slvt-share:
 	tclsh scripts/slvt_share.tcl $(FINAL_DEF)
 
 # POWER
-# The typical workload's power at both grades, each in a folder of its own, and the leakage at SS and FF, which are
-# recorded only. Each power table is then grouped by unit and group.
+# The typical workload's power at both grades against its goal, each in a folder of its own, and the leakage at SS and
+# FF, which is recorded only. Each power table is then grouped by unit and group.
 TYPICAL_CONFIGS := signoff/cbe_typical.toml signoff/cbe_1200_typical.toml
 FINAL_NETLIST   := $(FLOW_RESULTS)/6_final.v
 
@@ -163,7 +163,7 @@ typical:
 	mkdir -p $(SIGNOFF_OUT)/typical
 	for config in $(TYPICAL_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  signoff run $$config --only power -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/typical/$$name \
+	  signoff run $$config --only power,goals -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/typical/$$name \
 	    > $(SIGNOFF_OUT)/typical/$$name.log 2>&1 & \
 	done; \
 	wait; \
@@ -172,6 +172,7 @@ typical:
 	  name=$$(basename $$config .toml); \
 	  grep '^figures:' $(SIGNOFF_OUT)/typical/$$name.log; \
 	  grep -q '^PASS  power' $(SIGNOFF_OUT)/typical/$$name.log || failed="$$failed $$name"; \
+	  grep -q '^PASS  goals' $(SIGNOFF_OUT)/typical/$$name.log || failed="$$failed $$name-goal"; \
 	  python3 scripts/power_budget.py $(SIGNOFF_OUT)/typical/$$name/power/instances.tsv --netlist $(FINAL_NETLIST) \
 	    > $(SIGNOFF_OUT)/typical/$$name.budget.txt || failed="$$failed $$name-budget"; \
 	done; \

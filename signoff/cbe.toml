@@ -27,3 +27,9 @@ vars = { CBE_GRADE = "1125" }
 name = "mbist"
 sdc = ["constraints/cbe_mbist.sdc"]
 vars = { CBE_GRADE = "1125" }
+
+# GOALS
+# Power of release 1.4: the virus run at least 10% below release 1.3's 42.17 mW at 1.125 GHz
+[[goal]]
+figure = "power_mw"
+max = 37.9

@@ -30,3 +30,9 @@ vars = { CBE_GRADE = "1200" }
 name = "mbist"
 sdc = ["constraints/cbe_mbist.sdc"]
 vars = { CBE_GRADE = "1200" }
+
+# GOALS
+# Power of release 1.4: the virus run at least 10% below release 1.3's 44.70 mW at 1.2 GHz
+[[goal]]
+figure = "power_mw"
+max = 40.2

@@ -29,3 +29,9 @@ vars = { CBE_GRADE = "1200" }
 name = "mbist"
 sdc = ["constraints/cbe_mbist.sdc"]
 vars = { CBE_GRADE = "1200" }
+
+# GOALS
+# Power of release 1.4: the typical run at least 20% below release 1.3's 24.78 mW at 1.2 GHz
+[[goal]]
+figure = "power_mw"
+max = 19.82
