@@ -90,3 +90,60 @@ eqcheck-layout: eqcheck $(LAYOUT_NETLIST)
 .PHONY: equivalence equivalence-layout
 equivalence: eqcheck
 equivalence-layout: eqcheck-layout
+
+# EQUIVALENCE WITH RELEASE 1.3
+# The current RTL against the tag's, register by register, with each library clock gate read as the enable of the
+# registers behind it. Both sides are written as references of word cells and lowered by Yosys to its one-bit cells,
+# because eqcheck reads word cells in the golden only. Two jobs prove each lowering against its own reference, and a
+# third compares the lowered designs.
+RELEASE13_TAG  := v1.3
+RELEASE13_DIR  := $(TOOLS_ROOT)/build/release13
+RELEASE13_EQ    = $(shell realpath -m $(RELEASE13_DIR))/eqcheck
+RELEASE13_WALL ?= 1800
+
+REFERENCE_LIBS := $(foreach lib,$(SLOW_LIBERTY),--lib $(lib))
+GATE_LIBS      := $(filter %SEQ_RVT_SS_nldm_220123.lib %fakeram_256x64.lib,$(SLOW_LIBERTY))
+
+# one_bit_cells WORDS GATES: Yosys's word cells to its one-bit cells. Undefined bits are tied to 0 on both sides; the
+# job on each side's own reference, whose x stays free, shows that no register or port depends on them. Registers
+# that nothing reads stay, so that they pair too.
+define one_bit_cells
+	yosys -q -l $(RELEASE13_EQ)/$(notdir $(basename $(2))).log -p 'read_liberty -lib $(GATE_LIBS); read_verilog -icells $(1); hierarchy -top cbe; \
+	  techmap; setundef -zero; setattr -set keep 1 t:$$_DFF_* t:$$_DLATCH_*; opt_clean; \
+	  write_verilog -noattr -noexpr $(2)'
+endef
+
+# release13_job NAME: writes the job NAME from its template and runs it with a wall-clock bound
+define release13_job
+	@sed -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@WALL@|$(RELEASE13_WALL)|" \
+	  $(TOOLS_ROOT)/tools/eqcheck_release13_$(1).yaml > $(RELEASE13_EQ)/$(1).yaml
+	cd $(RELEASE13_EQ) && start=$$(date +%s); \
+	  timeout $$(($(RELEASE13_WALL) + 120)) $(EQCHECK) --config $(1).yaml > $(1).out 2>&1; status=$$?; \
+	  echo "$(1): exit $$status after $$(($$(date +%s) - start)) s"; tail -1 $(1).out; exit $$status
+endef
+
+$(RELEASE13_DIR)/src/design.json:
+	rm -rf $(RELEASE13_DIR)/src
+	mkdir -p $(RELEASE13_DIR)/src
+	git -C $(TOOLS_ROOT) archive $(RELEASE13_TAG) rtl design.json | tar -x -C $(RELEASE13_DIR)/src
+
+# The references are written anew on each run, because a file list given on the command line can name older files
+.PHONY: eqcheck-release13
+eqcheck-release13: $(RELEASE13_DIR)/src/design.json
+	rm -rf $(RELEASE13_EQ)
+	mkdir -p $(RELEASE13_EQ)/in
+	cd $(RELEASE13_DIR)/src && $(GATESYN) ref --top cbe $(REFERENCE_LIBS) --ignore-assertions \
+	  --findings $(RELEASE13_EQ)/release13.findings -o $(RELEASE13_EQ)/in/release13.v \
+	  $$(python3 -c 'import json; print(*json.load(open("design.json"))["files"])') > $(RELEASE13_EQ)/release13_ref.log 2>&1 \
+	  || (cat $(RELEASE13_EQ)/release13_ref.log; exit 1)
+	$(GATESYN) ref --top cbe $(REFERENCE_LIBS) --ignore-assertions --findings $(RELEASE13_EQ)/current.findings \
+	  -o $(RELEASE13_EQ)/in/current.v $(RTL_FILES) > $(RELEASE13_EQ)/current_ref.log 2>&1 \
+	  || (cat $(RELEASE13_EQ)/current_ref.log; exit 1)
+	$(call one_bit_cells,$(RELEASE13_EQ)/in/release13.v,$(RELEASE13_EQ)/in/release13_gates.v)
+	$(call one_bit_cells,$(RELEASE13_EQ)/in/current.v,$(RELEASE13_EQ)/in/current_gates.v)
+	$(call release13_job,release13)
+	$(call release13_job,current)
+	$(call release13_job,gated)
+
+.PHONY: equivalence-release13
+equivalence-release13: eqcheck-release13
