@@ -104,6 +104,8 @@ bench input cbe_input_tb "" "cbe_input" \
   +test=backtoback +test=errors +test=stalls
 bench input_lanes3 cbe_input_tb "LANES=3" "cbe_input" \
   +test=backtoback +test=errors +test=stalls
+bench input_skid cbe_input_tb "" "cbe_clock_gate cbe_input" +test=skid
+bench input_skid_lanes3 cbe_input_tb "LANES=3" "cbe_clock_gate cbe_input" +test=skid
 bench store cbe_store_tb "" "cbe_clock_gate cbe_sram_256x64 cbe_input cbe_store" \
   +test=backtoback +test=rate +test=stalls +test=errors +test=bist
 bench decide cbe_decide_tb "" "cbe_clock_gate cbe_sram_256x64 cbe_nc cbe_decide"

@@ -457,6 +457,42 @@ module cbe_input_tb;
              || (next_first && (half_busy[next_parity] || (ref_first_pending[next_parity] > 0)));
   endfunction
 
+  // SKID BUFFER CHECKS
+  // These read the ports and the input and skid registers alone, whose names
+  // stay when the registers move behind clock gates.
+  logic port_held;
+  int   skid_loads = 0;
+  int   skid_held = 0;
+  int   skid_drains = 0;
+
+  assign port_held = dut.port_valid_q && !beat_valid;
+
+  // A beat that meets a held input register while ready is high waits in
+  // the skid entry, and ready falls.
+  skid_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    in_ready && port_held |=> (dut.skid_valid_q == $past(in_valid))
+      && (!$past(in_valid) || (!in_ready
+        && (dut.skid_q.coeff == $past(in_coeff)) && (dut.skid_q.blk == $past(in_blk))
+        && (dut.skid_q.hdr_bits == $past(in_hdr_bits)) && (dut.skid_q.distortion == $past(in_dist)))))
+    else fail("skid entry did not take the beat at the pins");
+
+  skid_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    dut.skid_valid_q && port_held |=> dut.skid_valid_q && $stable(dut.skid_q) && !in_ready)
+    else fail("skid entry lost or changed its beat while the input register was held");
+
+  skid_drain: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    dut.skid_valid_q && !port_held |=> dut.port_valid_q && !dut.skid_valid_q && (dut.port_q == $past(dut.skid_q)))
+    else fail("input register did not take the beat from the skid entry");
+
+  skid_not_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dut.skid_valid_q |-> !in_ready)
+    else fail("in_ready high with the skid entry full");
+
+  function automatic void count_skid();
+    if (in_ready && port_held && in_valid) skid_loads++;
+    if (dut.skid_valid_q && port_held) skid_held++;
+    if (dut.skid_valid_q && !port_held) skid_drains++;
+  endfunction
+
   // DRIVER
   int   gap_percent = 0;
   logic toggling = 1'b1;
@@ -507,6 +543,7 @@ module cbe_input_tb;
       end
       check_bus();
       check_errors();
+      count_skid();
     end else if (!rst_before && (beat_valid || in_ready)) begin
       fail("beat bus or in_ready active in reset");
     end
@@ -632,6 +669,25 @@ module cbe_input_tb;
       blocks = '{1, 2, 3};
       add_candidate($urandom_range(0, 7), 0, blocks);
       close_mb($urandom_range(0, 2));
+    end
+  endtask
+
+  // BIST holds the input register for one to eight cycles at a time, each
+  // time while ready is high and the register holds a beat, so that the next
+  // beat lands in the skid entry.
+  logic pulsing = 1'b0;
+
+  task automatic busy_pulses();
+    int length = 1;
+    while (pulsing) begin
+      repeat ($urandom_range(12, 40)) @(posedge clk);
+      while (pulsing && !(in_ready && dut.port_valid_q)) @(posedge clk);
+      if (!pulsing) break;
+      @(negedge clk);
+      bist_busy = 1'b1;
+      repeat (length) @(negedge clk);
+      bist_busy = 1'b0;
+      length = (length % 8) + 1;
     end
   endtask
 
@@ -767,6 +823,30 @@ module cbe_input_tb;
         if (in_ready !== 1'b1) fail("in_ready low two cycles out of reset");
         random_traffic(4, 0);
         run_until_drained(60000);
+      end
+
+      // The skid entry fills, holds and drains, with the source sending back
+      // to back and then with gaps, and every beat must leave in order.
+      "skid": begin
+        for (int pass = 0; pass < 2; pass++) begin
+          gap_percent = 30 * pass;
+          for (int m = 0; m < 3; m++) begin
+            add_mb(1, 7);
+            add_mb(0, 4);
+          end
+          pulsing = 1'b1;
+          fork
+            busy_pulses();
+            begin
+              run_until_drained(20000);
+              pulsing = 1'b0;
+            end
+          join
+        end
+        $display("skid: %0d beats caught, %0d cycles held, %0d handed on", skid_loads, skid_held, skid_drains);
+        if (skid_loads < 20) fail($sformatf("only %0d beats caught in the skid entry", skid_loads));
+        if (skid_held < 20) fail($sformatf("the skid entry was held for only %0d cycles", skid_held));
+        if (skid_drains != skid_loads) fail($sformatf("%0d beats caught but %0d handed on", skid_loads, skid_drains));
       end
 
       default: fail({"unknown test ", test_name});
