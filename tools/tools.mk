@@ -144,6 +144,9 @@ eqcheck-release13: $(RELEASE13_DIR)/src/design.json
 	$(call release13_job,release13)
 	$(call release13_job,current)
 	$(call release13_job,gated)
+	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1]))["registers"]; \
+	  print("gated:", r["paired"], "registers paired,", r["renamed_count"], "of them under another name")' \
+	  $(RELEASE13_EQ)/gated.json
 
 .PHONY: equivalence-release13
 equivalence-release13: eqcheck-release13
