@@ -525,6 +525,77 @@ module cbe_input_tb;
     end
   endfunction
 
+  // CLOCK GATES
+  // Each gated clock is sampled in the high phase of clk. In an idle cycle, with no beat offered and none held in
+  // the input register or the skid entry, no gate may give an edge. The input register's gate is the exception
+  // while in_ready is high, because that register loads the pins whenever ready is high.
+  localparam int GATES = 3;
+
+  string            gate_name [GATES] = '{"u_gate_tracking", "u_gate_port", "u_gate_skid"};
+  logic [GATES-1:0] gate_clock;
+  bit   [GATES-1:0] gate_idle = '0;
+  bit   [GATES-1:0] gate_load = '0;
+  int               gate_idle_checks [GATES] = '{default: 0};
+  int               gate_load_checks [GATES] = '{default: 0};
+  int               gate_misses = 0;
+
+  assign gate_clock[0] = dut.u_gate_tracking.gclk;
+  assign gate_clock[1] = dut.u_gate_port.gclk;
+  assign gate_clock[2] = dut.u_gate_skid.gclk;
+
+  // An accepted beat goes to the input register when that is empty or handing its beat on, else to the skid entry
+  function automatic void expect_gates(logic accepted);
+    logic held;
+    logic idle;
+    gate_idle = '0;
+    gate_load = '0;
+    if (!rst_n) begin
+      return;
+    end
+    held = expected.size() != 0;
+    idle = !in_valid && !held;
+    gate_idle[0] = idle;
+    gate_idle[1] = idle && !in_ready;
+    gate_idle[2] = idle;
+    gate_load[0] = accepted;
+    gate_load[1] = accepted && (!held || beat_valid);
+    gate_load[2] = accepted && held && !beat_valid;
+  endfunction
+
+  function automatic void gate_miss(string message);
+    gate_misses++;
+    if (gate_misses <= 10) begin
+      fail(message);
+    end else begin
+      errors++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    #0.2;
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_idle[g]) begin
+        gate_idle_checks[g]++;
+        if (gate_clock[g] !== 1'b0) gate_miss($sformatf("%s gave a clock edge in an idle cycle", gate_name[g]));
+      end
+      if (gate_load[g]) begin
+        gate_load_checks[g]++;
+        if (gate_clock[g] !== 1'b1) gate_miss($sformatf("%s gave no clock edge for a load", gate_name[g]));
+      end
+    end
+  end
+
+  // The skid entry loads only when BIST or the lane spacing holds a beat, so its load count may be zero
+  function automatic void check_gate_coverage();
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_idle_checks[g] == 0) fail($sformatf("%s never checked in an idle cycle", gate_name[g]));
+      if ((g != 2) && (gate_load_checks[g] == 0)) fail($sformatf("%s never checked for a load", gate_name[g]));
+    end
+    $display("clock gates: idle cycles checked %0d %0d %0d, loads checked %0d %0d %0d (tracking, port, skid)",
+             gate_idle_checks[0], gate_idle_checks[1], gate_idle_checks[2],
+             gate_load_checks[0], gate_load_checks[1], gate_load_checks[2]);
+  endfunction
+
   // MAIN LOOP
   logic rst_before = 1'b0;
   int   first_out = -1;
@@ -537,6 +608,7 @@ module cbe_input_tb;
     accepted = rst_n && in_valid && in_ready;
 
     check_ready(accepted);
+    expect_gates(accepted);
     if (rst_n) begin
       if (beat_valid) begin
         if (first_out < 0) first_out = cycle;
@@ -852,6 +924,13 @@ module cbe_input_tb;
 
       default: fail({"unknown test ", test_name});
     endcase
+
+    // Idle, first with ready high and then with the input disabled
+    repeat (10) @(posedge clk);
+    @(negedge clk);
+    in_enable = 1'b0;
+    repeat (20) @(posedge clk);
+    check_gate_coverage();
 
     if (errors == 0 && beats_out > 0) begin
       $display("%0d beats in, %0d out", beats_in, beats_out);
