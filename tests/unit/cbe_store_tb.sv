@@ -348,6 +348,7 @@ module cbe_store_tb;
       if (held.size() == 2) fail("a third decision while two are held");
       held.push_back(d);
       if (held.size() > max_held) max_held = held.size();
+      if (stream_words.size() == 0) stream_start_cycle = cycle + 2;
       win_valid <= 1'b1;
       win_cand <= 3'(pick);
       win_parity <= d.parity;
@@ -439,11 +440,169 @@ module cbe_store_tb;
     end
   endfunction
 
+  // CLOCK GATES
+  // Each gated clock is sampled in the high phase of clk. The store is idle once no beat has come for five cycles,
+  // every winner's stream has been taken and no decision is forming or held. In an idle cycle no gate of the
+  // store may give an edge, the SRAM gates included unless BIST is accessing them. A gate must give an edge
+  // whenever the bench knows that a register behind it loads.
+  localparam int GATES = 34;
+  localparam int GATE_BUFFER = 6;
+  localparam int GATE_ENTRY = 10;
+  localparam int GATE_SRAM = 26;
+
+  string            gate_name [GATES];
+  logic [GATES-1:0] gate_clock;
+  bit   [GATES-1:0] gate_idle = '0;
+  bit   [GATES-1:0] gate_load = '0;
+  int               gate_idle_checks [GATES] = '{default: 0};
+  int               gate_load_checks [GATES] = '{default: 0};
+  int               gate_misses = 0;
+
+  assign gate_clock[0] = dut.u_gate_table.gclk;
+  assign gate_clock[1] = dut.u_gate_written.gclk;
+  assign gate_clock[2] = dut.u_gate_read.gclk;
+  assign gate_clock[3] = dut.u_gate_access.gclk;
+  assign gate_clock[4] = dut.u_gate_word.gclk;
+  assign gate_clock[5] = dut.u_gate_queue.gclk;
+
+  for (genvar b = 0; b < 4; b++) begin : gen_bank_gate
+    assign gate_clock[GATE_BUFFER + b] = dut.gen_write[b].u_gate_buffer.gclk;
+    assign gate_clock[GATE_SRAM + 2 * b] = dut.gen_bank[b].u_sram_even.u_gate.gclk;
+    assign gate_clock[GATE_SRAM + 2 * b + 1] = dut.gen_bank[b].u_sram_odd.u_gate.gclk;
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : gen_half_gate
+    for (genvar c = 0; c < 8; c++) begin : gen_cand_gate
+      assign gate_clock[GATE_ENTRY + 8 * q + c] = dut.gen_half[q].gen_cand[c].u_gate_entry.gclk;
+    end
+  end
+
+  initial begin
+    gate_name[0] = "u_gate_table";
+    gate_name[1] = "u_gate_written";
+    gate_name[2] = "u_gate_read";
+    gate_name[3] = "u_gate_access";
+    gate_name[4] = "u_gate_word";
+    gate_name[5] = "u_gate_queue";
+    for (int b = 0; b < 4; b++) begin
+      gate_name[GATE_BUFFER + b] = $sformatf("gen_write[%0d].u_gate_buffer", b);
+      gate_name[GATE_SRAM + 2 * b] = $sformatf("gen_bank[%0d].u_sram_even.u_gate", b);
+      gate_name[GATE_SRAM + 2 * b + 1] = $sformatf("gen_bank[%0d].u_sram_odd.u_gate", b);
+    end
+    for (int q = 0; q < 2; q++) begin
+      for (int c = 0; c < 8; c++) begin
+        gate_name[GATE_ENTRY + 8 * q + c] = $sformatf("gen_half[%0d].gen_cand[%0d].u_gate_entry", q, c);
+      end
+    end
+  end
+
+  // Beat bus one cycle back
+  logic       previous_valid = 1'b0;
+  logic       previous_first = 1'b0;
+  logic       previous_new_id = 1'b0;
+  logic       previous_parity = 1'b0;
+  logic [2:0] previous_cand = '0;
+  logic [7:0] ids_seen = '0;
+  int         last_beat_cycle = -100;
+  int         last_win_cycle = -100;
+  int         stream_start_cycle = -100;
+
+  function automatic void expect_gates();
+    logic new_id;
+    logic idle;
+    gate_idle = '0;
+    gate_load = '0;
+    if (!rst_n) begin
+      previous_valid = 1'b0;
+      ids_seen = '0;
+      return;
+    end
+    if (beat_valid) last_beat_cycle = cycle;
+    if (win_valid) last_win_cycle = cycle;
+    idle = (cycle - last_beat_cycle >= 5) && (cycle - last_win_cycle >= 2) && (stream_words.size() == 0)
+        && (forming.size() == 0) && (held.size() == 0);
+    for (int g = 0; g < GATE_SRAM; g++) begin
+      gate_idle[g] = idle;
+    end
+    for (int g = GATE_SRAM; g < GATES; g++) begin
+      gate_idle[g] = idle && !(bist_select && bist_ce);
+    end
+
+    // Loads
+    gate_load[0] = beat_valid;
+    gate_load[1] = previous_valid && previous_first;
+    gate_load[2] = cycle == stream_start_cycle;
+    gate_load[5] = out_valid && out_ready;
+    for (int b = 0; b < 4; b++) begin
+      gate_load[GATE_BUFFER + b] = beat_valid && beat_store && (beat_pos[1:0] == 2'(b));
+    end
+    if (previous_valid && previous_first && previous_new_id) begin
+      gate_load[GATE_ENTRY + 8 * previous_parity + previous_cand] = 1'b1;
+    end
+
+    // Only the first candidate with an ID opens its entry
+    if (beat_valid && beat_mb_first) ids_seen = '0;
+    new_id = !ids_seen[beat_cand];
+    if (beat_valid && beat_cand_first) ids_seen[beat_cand] = 1'b1;
+    previous_valid = beat_valid;
+    previous_first = beat_cand_first;
+    previous_new_id = new_id;
+    previous_parity = beat_parity;
+    previous_cand = beat_cand;
+  endfunction
+
+  function automatic void gate_miss(string message);
+    gate_misses++;
+    if (gate_misses <= 10) begin
+      fail(message);
+    end else begin
+      errors++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    #0.2;
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_idle[g]) begin
+        gate_idle_checks[g]++;
+        if (gate_clock[g] !== 1'b0) gate_miss($sformatf("%s gave a clock edge in an idle cycle", gate_name[g]));
+      end
+      if (gate_load[g]) begin
+        gate_load_checks[g]++;
+        if (gate_clock[g] !== 1'b1) gate_miss($sformatf("%s gave no clock edge for a load", gate_name[g]));
+      end
+    end
+  end
+
+  // The access and word gates and the SRAM gates have no load check of their own, and a run need not use every
+  // candidate entry
+  function automatic void check_gate_coverage();
+    int idle_fewest = -1;
+    int entry_loads = 0;
+    int loads = 0;
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_idle_checks[g] == 0) fail($sformatf("%s never checked in an idle cycle", gate_name[g]));
+      if ((idle_fewest < 0) || (gate_idle_checks[g] < idle_fewest)) idle_fewest = gate_idle_checks[g];
+      loads += gate_load_checks[g];
+    end
+    for (int g = 0; g < GATE_ENTRY + 16; g++) begin
+      if (g >= GATE_ENTRY) begin
+        entry_loads += gate_load_checks[g];
+      end else if ((g != 3) && (g != 4) && (gate_load_checks[g] == 0)) begin
+        fail($sformatf("%s never checked for a load", gate_name[g]));
+      end
+    end
+    if (entry_loads == 0) fail("no candidate entry checked for a load");
+    $display("clock gates: %0d gates, at least %0d idle cycles checked on each, %0d loads checked", GATES,
+             idle_fewest, loads);
+  endfunction
+
   // MAIN LOOP
   always @(posedge clk) begin
     logic accepted;
     cycle++;
     accepted = rst_n && in_valid && in_ready;
+    expect_gates();
     if (rst_n) begin
       if ((error_set != 5'd0) && (test_name != "errors")) fail($sformatf("error_set %b on legal traffic", error_set));
       check_port(accepted);
@@ -672,6 +831,9 @@ module cbe_store_tb;
 
       default: fail({"unknown test ", test_name});
     endcase
+
+    repeat (20) @(posedge clk);
+    check_gate_coverage();
 
     if (ready_low_inside != 0) fail($sformatf("in_ready low inside a macroblock for %0d cycles", ready_low_inside));
     if (errors == 0 && (words_out > 0 || test_name == "bist")) begin
