@@ -1292,6 +1292,310 @@ module cbe_decide_tb;
     end
   end
 
+  // CLOCK GATES
+  // Each gated clock is sampled in the high phase of clk. u_nc is idle once every macroblock sent has been decided
+  // and no beat, winner or BIST select has come for a few cycles, and u_decide once that decision has been taken
+  // as well. In an idle cycle no gate of the unit may give an edge, the above-row SRAM gates included. A tag
+  // stage's gate opens whenever its tag changes, so it is held to that rule only once the beat bus has kept its
+  // tag fields for as many cycles as the stage is deep. A gate must give an edge whenever the bench knows that a
+  // register behind it loads, up to two cycles before the unit's output shows it.
+  localparam int GATES = 52;
+  localparam int GATE_TAG = 1;
+  localparam int GATE_COUNT = 8;
+  localparam int GATE_SEEN = 14;
+  localparam int GATE_WINNER = 15;
+  localparam int GATE_REQUEST = 31;
+  localparam int GATE_ACCESS = 32;
+  localparam int GATE_OUTSIDE = 33;
+  localparam int GATE_DEFER = 34;
+  localparam int GATE_LATE = 41;
+  localparam int GATE_CANDIDATE = 42;
+  localparam int GATE_SRAM = 43;
+  localparam int GATE_DECIDE = 45;
+  localparam int HISTORY = 9;
+
+  string            gate_name [GATES];
+  logic [GATES-1:0] gate_clock;
+  bit   [GATES-1:0] gate_idle = '0;
+  bit   [GATES-1:0] gate_load [3] = '{default: '0};    // an edge due now, one cycle back or two back
+  logic [GATES-1:0] gate_edges [3] = '{default: '0};
+  int               gate_idle_checks [GATES] = '{default: 0};
+  int               gate_load_checks [GATES] = '{default: 0};
+
+  assign gate_clock[0] = u_nc.u_gate_macroblock.gclk;
+  assign gate_clock[GATE_SEEN] = u_nc.u_gate_seen.gclk;
+  assign gate_clock[GATE_REQUEST] = u_nc.u_gate_request.gclk;
+  assign gate_clock[GATE_ACCESS] = u_nc.u_gate_access.gclk;
+  assign gate_clock[GATE_OUTSIDE] = u_nc.u_gate_outside.gclk;
+  assign gate_clock[GATE_LATE] = u_nc.u_gate_late.gclk;
+  assign gate_clock[GATE_CANDIDATE] = u_nc.u_gate_candidate.gclk;
+  assign gate_clock[GATE_SRAM] = u_nc.u_sram_above_even.u_gate.gclk;
+  assign gate_clock[GATE_SRAM + 1] = u_nc.u_sram_above_odd.u_gate.gclk;
+  assign gate_clock[GATE_DECIDE] = u_decide.u_gate_sum.gclk;
+  assign gate_clock[GATE_DECIDE + 1] = u_decide.u_gate_length.gclk;
+  assign gate_clock[GATE_DECIDE + 2] = u_decide.u_gate_product.gclk;
+  assign gate_clock[GATE_DECIDE + 3] = u_decide.u_gate_cost.gclk;
+  assign gate_clock[GATE_DECIDE + 4] = u_decide.u_gate_best.gclk;
+  assign gate_clock[GATE_DECIDE + 5] = u_decide.u_gate_winner.gclk;
+  assign gate_clock[GATE_DECIDE + 6] = u_decide.u_gate_entry.gclk;
+
+  for (genvar i = 0; i < 7; i++) begin : gen_stage_gate
+    assign gate_clock[GATE_TAG + i] = u_nc.gen_tag[i].u_gate_tag.gclk;
+    assign gate_clock[GATE_DEFER + i] = u_nc.gen_defer[i].u_gate_defer.gclk;
+  end
+
+  for (genvar g = 0; g < 6; g++) begin : gen_count_gate
+    assign gate_clock[GATE_COUNT + g] = u_nc.gen_own[g].u_gate_count.gclk;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : gen_parity_gate
+    for (genvar c = 0; c < 8; c++) begin : gen_cand_gate
+      assign gate_clock[GATE_WINNER + 8 * p + c] = u_nc.gen_parity[p].gen_cand[c].u_gate_winner.gclk;
+    end
+  end
+
+  initial begin
+    gate_name[0] = "u_nc.u_gate_macroblock";
+    gate_name[GATE_SEEN] = "u_nc.u_gate_seen";
+    gate_name[GATE_REQUEST] = "u_nc.u_gate_request";
+    gate_name[GATE_ACCESS] = "u_nc.u_gate_access";
+    gate_name[GATE_OUTSIDE] = "u_nc.u_gate_outside";
+    gate_name[GATE_LATE] = "u_nc.u_gate_late";
+    gate_name[GATE_CANDIDATE] = "u_nc.u_gate_candidate";
+    gate_name[GATE_SRAM] = "u_nc.u_sram_above_even.u_gate";
+    gate_name[GATE_SRAM + 1] = "u_nc.u_sram_above_odd.u_gate";
+    gate_name[GATE_DECIDE] = "u_decide.u_gate_sum";
+    gate_name[GATE_DECIDE + 1] = "u_decide.u_gate_length";
+    gate_name[GATE_DECIDE + 2] = "u_decide.u_gate_product";
+    gate_name[GATE_DECIDE + 3] = "u_decide.u_gate_cost";
+    gate_name[GATE_DECIDE + 4] = "u_decide.u_gate_best";
+    gate_name[GATE_DECIDE + 5] = "u_decide.u_gate_winner";
+    gate_name[GATE_DECIDE + 6] = "u_decide.u_gate_entry";
+    for (int i = 0; i < 7; i++) begin
+      gate_name[GATE_TAG + i] = $sformatf("u_nc.gen_tag[%0d].u_gate_tag", i);
+      gate_name[GATE_DEFER + i] = $sformatf("u_nc.gen_defer[%0d].u_gate_defer", i);
+    end
+    for (int g = 0; g < 6; g++) begin
+      gate_name[GATE_COUNT + g] = $sformatf("u_nc.gen_own[%0d].u_gate_count", g);
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 8; c++) begin
+        gate_name[GATE_WINNER + 8 * p + c] = $sformatf("u_nc.gen_parity[%0d].gen_cand[%0d].u_gate_winner", p, c);
+      end
+    end
+  end
+
+  // Beat bus history, entry 0 for this cycle
+  typedef struct packed {
+    logic        valid;
+    logic [4:0]  blk;
+    logic [2:0]  cand;
+    logic        parity;
+    logic        cand_first;
+    logic        cand_last;
+    logic        mb_first;
+    logic        repeated;    // candidate ID already seen in the macroblock
+    logic [60:0] tag;         // every tag field but the block index
+  } bus_record_t;
+
+  bus_record_t bus_history [HISTORY];
+  int          history_depth = 0;
+  logic        rst_before = 1'b0;
+  int          held_cycles = 0;
+  logic [7:0]  ids_in_mb = '0;
+  logic        repeated_candidate = 1'b0;
+
+  // Activity seen by the bench
+  int     sent_mbs = 0;
+  int     won_mbs = 0;
+  int     taken_mbs = 0;
+  bit     mb_partial = 0;
+  longint last_beat = -100;
+  longint last_win = -100;
+  longint last_bist = -100;
+  longint last_result = -100;
+  bit     next_done_first = 1;
+  bit     [4:0] done_history = '0;          // cand_done, entry k for k cycles back
+  bit     [4:0] done_first_history = '0;    // the first candidate of its macroblock
+  bit     [4:0] done_last_history = '0;     // the last candidate of its macroblock
+
+  function automatic int own_group(logic [4:0] blk);
+    if ((blk == 5'd0) || (blk == 5'd17) || (blk == 5'd18)) begin
+      return -1;
+    end
+    return ((blk >= 5'd19) ? (int'(blk) - 3) : (int'(blk) - 1)) / 4;
+  endfunction
+
+  // Blocks that keep a count for the left or above neighbours
+  function automatic bit counted(logic [4:0] blk);
+    return blk inside {5'd6, 5'd8, 5'd11, 5'd12, 5'd14, 5'd15, 5'd16, 5'd20, 5'd21, 5'd22, 5'd24, 5'd25, 5'd26};
+  endfunction
+
+  // Blocks that may wait for an outside count, in their entry order
+  function automatic int defer_entry(logic [4:0] blk);
+    case (blk)
+      5'd0: return 0;
+      5'd1: return 1;
+      5'd2: return 2;
+      5'd3: return 3;
+      5'd5: return 4;
+      5'd6: return 5;
+      5'd9: return 6;
+      default: return -1;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    bus_record_t now;
+    bit          nc_idle;
+    bit          decide_idle;
+    int          held_decisions;
+    gate_idle = '0;
+    for (int k = 0; k < 3; k++) begin
+      gate_load[k] = '0;
+    end
+    // The reset is released by a nonblocking assignment at a rising edge, so checks start one edge later
+    if ((rst_n !== 1'b1) || (rst_before !== 1'b1)) begin
+      history_depth = 0;
+    end else begin
+      // History
+      if (beat_valid && beat_mb_first) ids_in_mb = '0;
+      if (beat_valid && beat_cand_first) begin
+        repeated_candidate = ids_in_mb[beat_cand];
+        ids_in_mb[beat_cand] = 1'b1;
+      end
+      now.valid = beat_valid;
+      now.blk = beat_blk;
+      now.cand = beat_cand;
+      now.parity = beat_parity;
+      now.cand_first = beat_cand_first;
+      now.cand_last = beat_cand_last;
+      now.mb_first = beat_mb_first;
+      now.repeated = repeated_candidate;
+      now.tag = {beat_cand, beat_kind, beat_cand_first, beat_cand_last, beat_mb_first, beat_mb_last, beat_bad,
+                 beat_parity, beat_qp, beat_hdr_bits, beat_dist};
+      for (int k = HISTORY - 1; k > 0; k--) begin
+        bus_history[k] = bus_history[k - 1];
+      end
+      bus_history[0] = now;
+      history_depth = (history_depth < HISTORY) ? history_depth + 1 : HISTORY;
+      held_cycles = ((history_depth >= 2) && (bus_history[0].tag == bus_history[1].tag)) ? held_cycles + 1 : 0;
+      done_history = {done_history[3:0], cand_done};
+      done_first_history = {done_first_history[3:0], cand_done && next_done_first};
+      done_last_history = {done_last_history[3:0], cand_done && cand_mb_last};
+      if (cand_done) next_done_first = cand_mb_last;
+
+      // Activity
+      if (beat_valid) begin
+        last_beat = cycle;
+        mb_partial = !beat_mb_last;
+        if (beat_mb_last) sent_mbs++;
+      end
+      if (win_valid) begin
+        last_win = cycle;
+        won_mbs++;
+      end
+      if (bist_select) last_bist = cycle;
+      if (block_valid || deferred_valid || cand_done) last_result = cycle;
+      held_decisions = won_mbs - taken_mbs;
+      if (dec_valid_q && dec_ready) taken_mbs++;
+
+      // Idle cycles
+      nc_idle = !mb_partial && (sent_mbs == won_mbs) && (cycle - last_beat >= 10) && (cycle - last_win >= 4)
+             && (cycle - last_bist >= 2);
+      decide_idle = !mb_partial && (sent_mbs == won_mbs) && (cycle - last_result >= 5) && !dec_valid_q;
+      for (int g = 0; g < GATE_DECIDE; g++) begin
+        gate_idle[g] = nc_idle;
+      end
+      for (int i = 0; i < 7; i++) begin
+        gate_idle[GATE_TAG + i] = nc_idle && (held_cycles >= i + 1);
+      end
+      for (int g = GATE_DECIDE; g < GATES; g++) begin
+        gate_idle[g] = decide_idle;
+      end
+
+      // Loads in u_nc, where a block reaches the resolver seven cycles after its beat
+      gate_load[0][0] = beat_valid && beat_mb_first;
+      for (int i = 0; i < 7; i++) begin
+        if ((history_depth >= i + 2) && (bus_history[i].tag != bus_history[i + 1].tag)) begin
+          gate_load[0][GATE_TAG + i] = 1'b1;
+        end
+      end
+      if ((history_depth >= 8) && bus_history[7].valid) begin
+        bus_record_t block;
+        block = bus_history[7];
+        if (own_group(block.blk) >= 0) gate_load[0][GATE_COUNT + own_group(block.blk)] = 1'b1;
+        if (block.cand_first) gate_load[0][GATE_SEEN] = 1'b1;
+        if (!block.repeated && (block.cand_first || block.cand_last || counted(block.blk))) begin
+          gate_load[0][GATE_WINNER + 8 * block.parity + block.cand] = 1'b1;
+        end
+        gate_load[0][GATE_CANDIDATE] = 1'b1;
+      end
+      gate_load[0][GATE_REQUEST] = (beat_valid && (beat_mb_first || beat_mb_last)) || win_valid;
+      gate_load[0][GATE_ACCESS] = win_valid;
+      gate_load[0][GATE_OUTSIDE] = win_valid || bist_select;
+
+      // A block that waited goes out with zero bits, and its entry was written one cycle before
+      if (block_valid && (block_bits == 11'd0) && (history_depth >= 9) && (defer_entry(bus_history[8].blk) >= 0)) begin
+        gate_load[1][GATE_DEFER + defer_entry(bus_history[8].blk)] = 1'b1;
+      end
+      gate_load[2][GATE_LATE] = deferred_valid;
+
+      // Loads in u_decide, along its pipeline from cand_done
+      gate_load[0][GATE_DECIDE] = block_valid || deferred_valid || cand_done;
+      gate_load[0][GATE_DECIDE + 1] = done_history[0];
+      gate_load[0][GATE_DECIDE + 2] = done_history[1];
+      gate_load[0][GATE_DECIDE + 3] = done_history[2];
+      gate_load[0][GATE_DECIDE + 4] = done_first_history[3];
+      gate_load[0][GATE_DECIDE + 5] = done_last_history[4];
+      gate_load[0][GATE_DECIDE + 6] = done_last_history[4] || (dec_valid_q && dec_ready && (held_decisions >= 2));
+    end
+    rst_before = rst_n;
+  end
+
+  always @(posedge clk) begin
+    #0.2;
+    gate_edges[2] = gate_edges[1];
+    gate_edges[1] = gate_edges[0];
+    gate_edges[0] = gate_clock;
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_idle[g]) begin
+        gate_idle_checks[g]++;
+        if (gate_edges[0][g] !== 1'b0) fail($sformatf("%s gave a clock edge in an idle cycle", gate_name[g]));
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (gate_load[k][g]) begin
+          gate_load_checks[g]++;
+          if (gate_edges[k][g] !== 1'b1) fail($sformatf("%s gave no clock edge for a load", gate_name[g]));
+        end
+      end
+    end
+  end
+
+  // The SRAM gates have no load check of their own
+  task automatic check_gate_coverage();
+    int idle_fewest = -1;
+    int load_fewest = -1;
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_idle_checks[g] == 0) fail($sformatf("%s never checked in an idle cycle", gate_name[g]));
+      if ((idle_fewest < 0) || (gate_idle_checks[g] < idle_fewest)) idle_fewest = gate_idle_checks[g];
+      if ((g != GATE_SRAM) && (g != GATE_SRAM + 1)) begin
+        if (gate_load_checks[g] == 0) fail($sformatf("%s never checked for a load", gate_name[g]));
+        if ((load_fewest < 0) || (gate_load_checks[g] < load_fewest)) load_fewest = gate_load_checks[g];
+      end
+    end
+    $display("clock gates: %0d gates, at least %0d idle cycles and %0d loads checked on each", GATES, idle_fewest,
+             load_fewest);
+  endtask
+
+  // Beat bus held and no beat, so that the unit can go idle
+  task automatic hold_bus(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      beat_valid <= 1'b0;
+    end
+  endtask
+
   // RUN
   int seed = 1;
   int limit;
@@ -1336,6 +1640,7 @@ module cbe_decide_tb;
     end
     rst_n <= 1'b1;
     @(posedge clk);
+    hold_bus(40);
 
     fork
       begin
@@ -1351,6 +1656,13 @@ module cbe_decide_tb;
             ready_mode = 0;
           end
           drive_macroblock(macroblocks[m]);
+          if (m == 0) begin
+            hold_bus(1);
+            while (busy) begin
+              hold_bus(1);
+            end
+            hold_bus(40);
+          end
         end
         drive_idle();
         ready_mode = 0;
@@ -1363,6 +1675,10 @@ module cbe_decide_tb;
       @(posedge clk);
       limit++;
     end
+    repeat (40) begin
+      @(posedge clk);
+    end
+    check_gate_coverage();
 
     // Results
     if (expected_decisions.size() != 0) begin
