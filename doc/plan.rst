@@ -683,8 +683,180 @@ closed, while BIST's own gate and the SRAMs' gates run as in release 1.3.
 A gate is a sink of its slice's leaf tree, and the tree builder hangs the gate's registers one gate and a subtree
 below it, so the gate is clocked up to about 150 ps ahead of the registers that launch its enable. An enable
 therefore has about 620 ps at 833.3 ps (the period less that skew, the gate's setup and the uncertainty), and each is
-kept to a registered valid or a few gates from one. The groups, their enables and the cycles in which they hold are
-listed below once the RTL stands.
+kept to a registered valid or a few gates from one. The gates of the four units and their enables are listed below.
+The reset is left out of the enable only where no register behind the gate has a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable, reset aside
+     - Reset in the enable
+     - Checked closed when idle
+     - Checked open for
+   * - ``u_input.u_gate_tracking``
+     - beat accepted
+     - yes
+     - yes
+     - every accepted beat
+   * - ``u_input.u_gate_port``
+     - input register free, and the skid entry full or ``in_ready`` high
+     - yes
+     - only while ``in_ready`` is low
+     - every beat taken into the input register
+   * - ``u_input.u_gate_skid``
+     - ``in_ready`` high with the input register held
+     - yes
+     - yes
+     - every beat taken into the skid entry
+   * - ``u_store.u_gate_table``
+     - ``beat_valid``
+     - yes
+     - yes
+     - every beat
+   * - ``u_store.u_gate_written``
+     - a candidate's first beat in the table stage
+     - yes
+     - yes
+     - every such beat
+   * - ``u_store...u_gate_entry`` (16, one for each half and candidate ID)
+     - a beat of that half and ID in the table stage
+     - yes
+     - yes
+     - the first beat of the first candidate with that ID
+   * - ``u_store...u_gate_buffer`` (4, one a bank)
+     - a stored beat for that bank
+     - yes
+     - yes
+     - every such beat
+   * - ``u_store.u_gate_read``
+     - a winner queued or streaming
+     - yes
+     - yes
+     - the start of every stream that waits behind no other
+   * - ``u_store.u_gate_access``
+     - a read issued or in the SRAM
+     - yes
+     - yes
+     - none, the stream checks cover it
+   * - ``u_store.u_gate_word``
+     - a word leaving the SRAM or in its register
+     - yes
+     - yes
+     - none, the stream checks cover it
+   * - ``u_store.u_gate_queue``
+     - a word taken by the port or arriving
+     - yes
+     - yes
+     - every word taken
+   * - ``u_nc.u_gate_macroblock``
+     - a macroblock's first beat
+     - yes
+     - yes
+     - every such beat
+   * - ``u_nc...u_gate_tag`` (7, one a stage)
+     - the tag entering the stage differs outside the block index
+     - no
+     - only once the beat bus has held its tag fields for as many cycles as the stage is deep
+     - every change of the tag entering the stage
+   * - ``u_nc...u_gate_count`` (6, one for each group of four counts)
+     - a block of the group in the resolver
+     - no
+     - yes
+     - every such block
+   * - ``u_nc.u_gate_seen``
+     - a candidate's first block in the resolver
+     - yes
+     - yes
+     - every such block
+   * - ``u_nc...u_gate_winner`` (16, one for each parity and candidate ID)
+     - a block of that parity and ID in the resolver
+     - yes
+     - yes
+     - every block that writes a count, clears the row or ends the candidate, unless its ID is repeated
+   * - ``u_nc.u_gate_request``
+     - a first or last beat, ``win_valid``, or a read waiting
+     - yes
+     - yes
+     - every first and last beat and every winner
+   * - ``u_nc.u_gate_access``
+     - ``win_valid``, a read waiting, or an SRAM operation in flight
+     - yes
+     - yes
+     - every winner
+   * - ``u_nc.u_gate_outside``
+     - ``win_valid``, the above-row word returned, or BIST select
+     - yes
+     - yes
+     - every winner and every cycle of BIST select
+   * - ``u_nc...u_gate_defer`` (7, one an entry)
+     - a block of the entry's position in the resolver
+     - no
+     - yes
+     - every deferred block, one cycle before it leaves with zero bits
+   * - ``u_nc.u_gate_late``
+     - any deferred entry held
+     - no
+     - yes
+     - every deferred result, two cycles before it leaves
+   * - ``u_nc.u_gate_candidate``
+     - a block in the resolver
+     - yes
+     - yes
+     - every block
+   * - ``u_decide.u_gate_sum``
+     - ``block_valid``, ``deferred_valid`` or ``cand_done``
+     - yes
+     - yes
+     - every such cycle
+   * - ``u_decide.u_gate_length``
+     - ``cand_done``
+     - no
+     - yes
+     - every candidate
+   * - ``u_decide.u_gate_product``
+     - length stage valid
+     - no
+     - yes
+     - every candidate
+   * - ``u_decide.u_gate_cost``
+     - product stage valid
+     - no
+     - yes
+     - every candidate
+   * - ``u_decide.u_gate_best``
+     - cost stage valid
+     - yes
+     - yes
+     - the first candidate of every macroblock
+   * - ``u_decide.u_gate_winner``
+     - a macroblock's final cost
+     - yes
+     - yes
+     - every decision
+   * - ``u_decide.u_gate_entry``
+     - a new decision, or a decision taken
+     - yes
+     - yes
+     - every new decision, and every decision taken while two are held
+
+The unit benches check every gate by sampling its gated clock. Once the unit is idle (no beat offered or held, every
+macroblock decided and its decision and stream taken, and the last output gone), no gate may give an edge. A gate
+must give one in every cycle in which the bench knows that a register behind it loads. The nC resolver's gates are
+checked in the accumulator's unit bench, which drives the resolver and the compare together, and which idles with
+the beat bus held after reset, after its first macroblock and at the end of its run. The SRAM gates of the store and
+of the above-row buffer are held to the same idle rule.
+
+An enable widened to 1 is therefore caught for every gate. Two gates are caught only in part of the idle cycles:
+
+- The input register's gate stays open while ``in_ready`` is high, because that register loads the pins whenever
+  ready is high and its values must match release 1.3. Its 356 flops are clocked in every idle cycle unless the
+  input is disabled or held off. Its check runs in idle cycles with ``in_ready`` low.
+- The tag stages of the nC resolver follow the beat bus whether a beat is valid or not. The top-level testbench
+  drives random values on the input pins while ``in_valid`` is low, and the input register takes them, so we expect
+  the 427 tag flops to be clocked in every cycle in which ``in_ready`` is high and no beat arrives. This follows from
+  the RTL and has not been measured. Closing either gate in idle cycles means loading its registers only with a
+  valid beat, which changes register values that the proof against release 1.3 compares.
 
 SRAM hold chains
 ^^^^^^^^^^^^^^^^
