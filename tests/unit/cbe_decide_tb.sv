@@ -1295,23 +1295,21 @@ module cbe_decide_tb;
   // CLOCK GATES
   // Each gated clock is sampled in the high phase of clk. u_nc is idle once every macroblock sent has been decided
   // and no beat, winner or BIST select has come for a few cycles, and u_decide once that decision has been taken
-  // as well. In an idle cycle no gate of the unit may give an edge, the above-row SRAM gates included. A tag
-  // stage's gate opens whenever its tag changes, so it is held to that rule only once the beat bus has kept its
-  // tag fields for as many cycles as the stage is deep. A gate must give an edge whenever the bench knows that a
-  // register behind it loads, up to two cycles before the unit's output shows it.
-  localparam int GATES = 52;
-  localparam int GATE_TAG = 1;
-  localparam int GATE_COUNT = 8;
-  localparam int GATE_SEEN = 14;
-  localparam int GATE_WINNER = 15;
-  localparam int GATE_REQUEST = 31;
-  localparam int GATE_ACCESS = 32;
-  localparam int GATE_OUTSIDE = 33;
-  localparam int GATE_DEFER = 34;
-  localparam int GATE_LATE = 41;
-  localparam int GATE_CANDIDATE = 42;
-  localparam int GATE_SRAM = 43;
-  localparam int GATE_DECIDE = 45;
+  // as well. In an idle cycle no gate of the unit may give an edge, the above-row SRAM gates included. A gate must
+  // give an edge whenever the bench knows that a register behind it loads, up to two cycles before the unit's output
+  // shows it.
+  localparam int GATES = 45;
+  localparam int GATE_COUNT = 1;
+  localparam int GATE_SEEN = 7;
+  localparam int GATE_WINNER = 8;
+  localparam int GATE_REQUEST = 24;
+  localparam int GATE_ACCESS = 25;
+  localparam int GATE_OUTSIDE = 26;
+  localparam int GATE_DEFER = 27;
+  localparam int GATE_LATE = 34;
+  localparam int GATE_CANDIDATE = 35;
+  localparam int GATE_SRAM = 36;
+  localparam int GATE_DECIDE = 38;
   localparam int HISTORY = 9;
 
   string            gate_name [GATES];
@@ -1340,7 +1338,6 @@ module cbe_decide_tb;
   assign gate_clock[GATE_DECIDE + 6] = u_decide.u_gate_entry.gclk;
 
   for (genvar i = 0; i < 7; i++) begin : gen_stage_gate
-    assign gate_clock[GATE_TAG + i] = u_nc.gen_tag[i].u_gate_tag.gclk;
     assign gate_clock[GATE_DEFER + i] = u_nc.gen_defer[i].u_gate_defer.gclk;
   end
 
@@ -1372,7 +1369,6 @@ module cbe_decide_tb;
     gate_name[GATE_DECIDE + 5] = "u_decide.u_gate_winner";
     gate_name[GATE_DECIDE + 6] = "u_decide.u_gate_entry";
     for (int i = 0; i < 7; i++) begin
-      gate_name[GATE_TAG + i] = $sformatf("u_nc.gen_tag[%0d].u_gate_tag", i);
       gate_name[GATE_DEFER + i] = $sformatf("u_nc.gen_defer[%0d].u_gate_defer", i);
     end
     for (int g = 0; g < 6; g++) begin
@@ -1395,13 +1391,11 @@ module cbe_decide_tb;
     logic        cand_last;
     logic        mb_first;
     logic        repeated;    // candidate ID already seen in the macroblock
-    logic [60:0] tag;         // every tag field but the block index
   } bus_record_t;
 
   bus_record_t bus_history [HISTORY];
   int          history_depth = 0;
   logic        rst_before = 1'b0;
-  int          held_cycles = 0;
   logic [7:0]  ids_in_mb = '0;
   logic        repeated_candidate = 1'b0;
 
@@ -1472,14 +1466,11 @@ module cbe_decide_tb;
       now.cand_last = beat_cand_last;
       now.mb_first = beat_mb_first;
       now.repeated = repeated_candidate;
-      now.tag = {beat_cand, beat_kind, beat_cand_first, beat_cand_last, beat_mb_first, beat_mb_last, beat_bad,
-                 beat_parity, beat_qp, beat_hdr_bits, beat_dist};
       for (int k = HISTORY - 1; k > 0; k--) begin
         bus_history[k] = bus_history[k - 1];
       end
       bus_history[0] = now;
       history_depth = (history_depth < HISTORY) ? history_depth + 1 : HISTORY;
-      held_cycles = ((history_depth >= 2) && (bus_history[0].tag == bus_history[1].tag)) ? held_cycles + 1 : 0;
       done_history = {done_history[3:0], cand_done};
       done_first_history = {done_first_history[3:0], cand_done && next_done_first};
       done_last_history = {done_last_history[3:0], cand_done && cand_mb_last};
@@ -1507,20 +1498,12 @@ module cbe_decide_tb;
       for (int g = 0; g < GATE_DECIDE; g++) begin
         gate_idle[g] = nc_idle;
       end
-      for (int i = 0; i < 7; i++) begin
-        gate_idle[GATE_TAG + i] = nc_idle && (held_cycles >= i + 1);
-      end
       for (int g = GATE_DECIDE; g < GATES; g++) begin
         gate_idle[g] = decide_idle;
       end
 
       // Loads in u_nc, where a block reaches the resolver seven cycles after its beat
       gate_load[0][0] = beat_valid && beat_mb_first;
-      for (int i = 0; i < 7; i++) begin
-        if ((history_depth >= i + 2) && (bus_history[i].tag != bus_history[i + 1].tag)) begin
-          gate_load[0][GATE_TAG + i] = 1'b1;
-        end
-      end
       if ((history_depth >= 8) && bus_history[7].valid) begin
         bus_record_t block;
         block = bus_history[7];
