@@ -754,11 +754,6 @@ The reset is left out of the enable only where no register behind the gate has a
      - yes
      - yes
      - every such beat
-   * - ``u_nc...u_gate_tag`` (7, one a stage)
-     - the tag entering the stage differs outside the block index
-     - no
-     - only once the beat bus has held its tag fields for as many cycles as the stage is deep
-     - every change of the tag entering the stage
    * - ``u_nc...u_gate_count`` (6, one for each group of four counts)
      - a block of the group in the resolver
      - no
@@ -847,16 +842,16 @@ checked in the accumulator's unit bench, which drives the resolver and the compa
 the beat bus held after reset, after its first macroblock and at the end of its run. The SRAM gates of the store and
 of the above-row buffer are held to the same idle rule.
 
-An enable widened to 1 is therefore caught for every gate. Two gates are caught only in part of the idle cycles:
+An enable widened to 1 is therefore caught for every gate, the input register's gate only in part of the idle
+cycles. That gate stays open while ``in_ready`` is high, because the input register loads the pins whenever ready is
+high and its values must match release 1.3. Its 356 flops are clocked in every idle cycle unless the input is
+disabled or held off, and its check runs in idle cycles with ``in_ready`` low. Closing it in idle cycles would mean
+loading the input register only with a valid beat, which changes register values that the proof against release
+1.3 compares.
 
-- The input register's gate stays open while ``in_ready`` is high, because that register loads the pins whenever
-  ready is high and its values must match release 1.3. Its 356 flops are clocked in every idle cycle unless the
-  input is disabled or held off. Its check runs in idle cycles with ``in_ready`` low.
-- The tag stages of the nC resolver follow the beat bus whether a beat is valid or not. The top-level testbench
-  drives random values on the input pins while ``in_valid`` is low, and the input register takes them, so we expect
-  the 427 tag flops to be clocked in every cycle in which ``in_ready`` is high and no beat arrives. This follows from
-  the RTL and has not been measured. Closing either gate in idle cycles means loading its registers only with a
-  valid beat, which changes register values that the proof against release 1.3 compares.
+The seven tag stages of the nC resolver (427 flops) stay on the free-running clock. They load the beat bus in every
+cycle, valid or not, so a gate could open only when a stage's tag changes. That enable compares the whole tag, six
+levels deep (about 460 ps after the launching edge at SS), and it added 1,654 cells for about 0.5 mW on the virus run.
 
 SRAM hold chains
 ^^^^^^^^^^^^^^^^
