@@ -15,7 +15,7 @@ PLACED_DEF  := $(FLOW_RESULTS)/3_place.def
 
 help:
 	@echo "make test       CI: model, lint, bench, unit benches, the bench at three lanes, sign-off's function checks,"
-	@echo "                synthesis and its proof, and the flow through placement with its checks and early sign-off"
+	@echo "                synthesis and its proofs, and the flow through placement with its checks and early sign-off"
 	@echo "make unit       unit benches in both simulators"
 	@echo "make lanes3     the top-level bench at LANES = 3"
 	@echo "make layout     synthesis and every stage to the final layout, each redone only when its inputs change"
@@ -25,6 +25,8 @@ help:
 	@echo "                the RTL proved equal to release 1.3's register by register, each clock gate read as its enable"
 	@echo "make signoff    rebuild from a clean build folder to GDS, and run the project's checks and sign-off on it"
 	@echo "                (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)"
+	@echo "make typical    the typical workload's power at both grades against its goals, on the layout"
+	@echo "make leakage    leakage of the final netlist at SS and FF"
 
 # MODEL
 model-test:
@@ -103,8 +105,8 @@ early: place
 	$(call signoff_each,--early $(PLACED_DEF),$(SIGNOFF_OUT)/early)
 
 # CONTINUOUS INTEGRATION
-test: model-test lint bench lanes3 unit function synth equivalence placed-checks check_floorplan equivalence-layout \
-  early scan-shift-placed fourstate-rtl
+test: model-test lint bench lanes3 unit function synth equivalence equivalence-release13 placed-checks check_floorplan \
+  equivalence-layout early scan-shift-placed fourstate-rtl
 
 # LAYOUT
 layout: synth
