@@ -3,33 +3,33 @@ cbe,bench_decision_cycles,13
 cbe,bench_mb_cycles,210
 cbe,bench_virus_from_ns,2377
 cbe,bench_virus_to_ns,40150
-cbe,cell_area_um2,6475.85
+cbe,cell_area_um2,6391.03
 cbe,core_area_um2,24513.1
 cbe,die_area_um2,26244
 cbe,excepted_endpoints,327
 cbe,exceptions,12
-cbe,hold_slack_ns,0.017431
+cbe,hold_slack_ns,0.006914
 cbe,max_delays_ns,0.8888
 cbe,period_ns,0.8888
-cbe,power_mw,42.1699
-cbe,setup_slack_ns,0.072373
-cbe,synth_cells,36061
-cbe,timed_endpoints,52092
-cbe,wire_length_um,380052
+cbe,power_mw,36.0463
+cbe,setup_slack_ns,0.080165
+cbe,synth_cells,36472
+cbe,timed_endpoints,52307
+cbe,wire_length_um,381925
 cbe_1200,bench_decision_cycles,13
 cbe_1200,bench_mb_cycles,211
 cbe_1200,bench_virus_from_ns,2377
 cbe_1200,bench_virus_to_ns,37834
-cbe_1200,cell_area_um2,6475.85
+cbe_1200,cell_area_um2,6391.03
 cbe_1200,core_area_um2,24513.1
 cbe_1200,die_area_um2,26244
 cbe_1200,excepted_endpoints,327
 cbe_1200,exceptions,12
-cbe_1200,hold_slack_ns,0.017431
+cbe_1200,hold_slack_ns,0.006914
 cbe_1200,max_delays_ns,0.8333
 cbe_1200,period_ns,0.8333
-cbe_1200,power_mw,44.6951
-cbe_1200,setup_slack_ns,0.016873
-cbe_1200,synth_cells,36061
-cbe_1200,timed_endpoints,52092
-cbe_1200,wire_length_um,380052
+cbe_1200,power_mw,38.1738
+cbe_1200,setup_slack_ns,0.024665
+cbe_1200,synth_cells,36472
+cbe_1200,timed_endpoints,52307
+cbe_1200,wire_length_um,381925
