@@ -635,7 +635,8 @@ grouped by ``scripts/power_budget.py``, in mW at TT:
 
 By unit at 1.2 GHz on the virus run, u_store draws 20.12 mW (its eight SRAMs 15.2), the four lanes 6.51, u_nc 3.41,
 u_input 2.22, u_decide 1.08 and the register file 0.13. The flow's own cells (clock tree, repair, hold and port
-buffers) draw 10.45. Leakage is 1.32 mW, of which the SRAMs hold 1.29, so the threshold voltage of the cells barely
+buffers) draw 10.45. At 1.125 GHz the same units draw 19.03, 6.14, 3.22, 2.08, 1.01 and 0.12 mW, and the flow's cells
+9.83 mW. Leakage is 1.32 mW, of which the SRAMs hold 1.29, so the threshold voltage of the cells barely
 moves it. The free-running flops are u_nc's 1,998, u_store's 1,808, u_input's 789 and u_decide's 652, and 108 more in
 the spares, the register file and the synchronizers. A flop that holds its value draws about 1.4 uW at 1.2 GHz from
 its clock pin alone, and one behind a closed gate about 0.1 uW.
@@ -884,6 +885,26 @@ Data path
 A change in the data path changes a unit's function and is architecture, with a design-review pass. None is planned
 for the first attempt, since the virus run gains nothing from one, and the typical target is expected from the gates.
 Skipping the SRAM write of an all-zero word, with a flag in its place, is held in reserve for the typical target.
+
+Outcome
+~~~~~~~
+
+The gates met both targets at both grades in the first layout that carried them (runs r40 to r43, record
+``release14``). From the clean sign-off of r43, the virus run draws 38.17 mW at 1.2 GHz and 36.05 mW at 1.125 GHz,
+14.6% and 14.5% below release 1.3, and the typical run 17.50 and 15.98 mW, 29.4% and 30.1% below. The savings came out
+as follows at 1.2 GHz on the virus run:
+
+- the clock gates took 6.4 mW, 4.8 in the flops and 2.4 in the clock buffers behind closed gates, less 0.5 mW of hold
+  buffers that the skew of the gated branches needs; on the typical run they took 7.3 mW;
+- the SRAM gates on the taps removed all 708 hold buffers on SRAM pins and lifted the store's write data into bank 3
+  from +16.9 to +104.6 ps, but the tree builder spent the 1.65 mW of hold buffers that went on 170 more clock
+  buffers, so this step alone saved nothing;
+- the scan-in pass took the scan-in hold buffers from 1,448 to 740 (0.14 to 0.07 mW);
+- power recovery by sizing saved 0.16 mW on release 1.3's RTL and found nothing to give back on the gated RTL.
+
+No data-path change was made, so the pipeline, every unit's function and the interface note stand, and the plan's
+review takes no new pass. The SLVT share rose from 5.1% to 7.1% and the hold at FF fell from +17.4 to +6.9 ps; the
+record gives both.
 
 Reference model and test vectors
 --------------------------------

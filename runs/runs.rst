@@ -370,3 +370,66 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 55.42% final
      - ``release13``
+   * - r36, release 1.3 rebuilt on ``main`` (DEF as r31), and the typical run's power at both grades on it
+     - final; power only, 24.78 mW at 1.2 GHz and 22.87 mW at 1.125 GHz on the typical run
+     - as r31
+     - 0
+     - as r31
+     - 0
+     - 0
+     - as r31
+     - ``release14``
+   * - r37, SRAM clock gates on the slice taps, scan-in hold pass at 5 ps
+     - final; 612 hold buffers padded onto scan-in pins that met the margin
+     - +10.5 (flow, global route)
+     - 0
+     - +11.8 (flow)
+     - 0
+     - n/a
+     - n/a
+     - ``release14``
+   * - r38, r37 with the scan-in pass mending only pins under its margin
+     - final, sign-off ``slack,electrical,power`` at 1.2 GHz: 44.70 mW, 633 hold and 603 clock buffers
+     - +22.2 at 833.3 ps (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - ``release14``
+   * - r39, scan-in margin 10 ps, power recovery after global routing
+     - final, sign-off ``slack,electrical,power`` at 1.2 GHz: 44.54 mW
+     - +21.5 at 833.3 ps (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - ``release14``
+   * - r40, first gated RTL of the four units on r39's flow
+     - final, sign-off ``slack,electrical,power`` at 1.2 GHz: 37.60 mW
+     - +18.0 at 833.3 ps (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 55% final
+     - ``release14``
+   * - r41, the merged gated branches (tag stages gated), r39's flow
+     - final, sign-off ``slack,electrical,power,clocks`` at 1.2 GHz and ``slack,power`` at 1.125 GHz, typical run at both
+     - +19.0 at 833.3 ps, +74.5 at 888.8 ps (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 55% final
+     - ``release14``
+   * - r42, the final gated RTL (tag stages on the free-running clock), r39's flow
+     - final, sign-off ``slack,power`` at 1.2 GHz: 38.17 mW; typical 17.50 and 15.98 mW; function checks at both grades
+     - +24.7 at 833.3 ps (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 53.68% placed, 55.07% final
+     - ``release14``

@@ -1,0 +1,384 @@
+release14: release 1.4, power recovery at both grades (r36 to r43)
+==================================================================
+
+Release 1.4 cuts the block's power at its causes and keeps the function, ports, register map, ``ID``, abstract,
+frame and both speed grades of release 1.3 (plan, section Release 1.4). This record gives the budget, each saving
+with its figures before and after, what failed, the flops and buffers before and after, and the power and drop at
+both grades on both workloads. Every power figure is sign-off's power check at TT: the virus run from each grade's
+own configuration, the typical run (``test=stalls``) from ``signoff/cbe_typical.toml`` and
+``signoff/cbe_1200_typical.toml`` with ``--only power`` in a folder of its own. ``scripts/power_budget.py`` groups
+each power table by unit and group and traces each flop's clock in the final netlist.
+
+Budget of release 1.3 (r35, r36)
+--------------------------------
+
+r35 is release 1.3 rebuilt from its tag (record ``release13``). r36 measured the typical run at both grades on r35's
+layout (5.5 minutes a run), and rebuilt the same layout on ``main`` before any change (DEF sha256
+``1a80b0d2d85700fe...``).
+The budget by group is in the plan. At 1.2 GHz the virus run draws 44.70 mW and the typical run 24.78 mW; at
+1.125 GHz 42.17 and 22.87 mW. The free-running flops (5,355) and the clock buffers (433) are 14.0 mW of the virus
+run and 12.6 mW of the typical run at 1.2 GHz, and the hold buffers 1.9 mW of the virus run. The SRAMs draw
+15.4 mW of the virus run, because every store SRAM is clocked in about 55% of its cycles, and that follows from the
+data: the virus run writes every word.
+
+The bench's random draws follow the clock period, so the typical run carries 6,661 beats at 1.2 GHz and 5,934 at
+1.125 GHz, over 13.2 and 13.6 us. Each grade is compared only with itself.
+
+Saving 1: the SRAM clock gates on the taps (r37, r38)
+----------------------------------------------------
+
+Each SRAM's wrapper gate was a sink of its slice's leaf tree, so the SRAM was clocked one gate below the leaves.
+After the tree at SS, the registers were clocked at about 280 to 310 ps and the SRAMs at about 365 ps, and the SRAM
+adds about 50 ps of hold of its own; 708 hold buffers, in chains of two to four, stood on the SRAM pins. The flow now
+takes each SRAM gate's clock pin off the net while the tree is built (``flow/cts.tcl``) and joins it to its slice's
+tap net afterwards (``flow/post_cts.tcl``). The SRAM is then clocked at about 205 ps, about 100 ps ahead of its
+registers, and no hold buffer is left on an SRAM pin.
+
+The same runs gave the scan-in pins a hold pass of their own (``flow/scan_hold.tcl``, saving 3). On r35's routed
+layout, a hop with no hold buffer held at least 18 ps at FF in ``shift``, and 1,373 hops had one single hold buffer,
+with a median slack of 31 ps: the flow's 20 ps margin, meant for the long wires into port registers and SRAM pins,
+had put them there. Each repair now leaves the scan-in pins out, and a pass of their own mends those under its
+margin.
+
+r37 ran the pass at 5 ps and found that the layout tool pads every endpoint that meets hold by less than about 12 ps
+when the margin is small: 612 buffers went onto scan-in pins that already met 5 ps (tools notes, section Layout).
+r38 gives the pass the tool's option to mend only the pins under the margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.2 GHz, virus, from sign-off (``slack,electrical,power``)
+     - r35
+     - r38
+   * - Hold buffers
+     - 3,911 (1.91 mW): 708 on SRAM pins, 1,448 on scan-in pins
+     - 633 (0.26 mW), none on SRAM pins
+   * - Clock buffers
+     - 433 (4.95 mW)
+     - 603 (5.75 mW)
+   * - Power
+     - 44.70 mW
+     - 44.70 mW
+   * - Setup (SS) and hold (FF) in ``func``
+     - +16.9 and +17.4 ps
+     - +22.2 and +4.1 ps
+
+The hold buffers fell from 3,911 (1.91 mW) to 633 (0.26 mW), but the power did not move. Without the ten SRAM gates
+among its sinks the tree builder made a tighter tree (6.5 ps of skew against 26.4 ps) with 170 more buffers, which
+took the 1.65 mW back. The worst hold at FF, on a scan-in pin, fell to +4.1 ps, so r39 raises the scan-in margin to
+10 ps.
+
+Power recovery by sizing (r39)
+------------------------------
+
+Repair keeps upsized cells and fast thresholds on paths that end with slack. After global routing the flow now runs
+the power recovery of the repair command down to 5 ps of setup slack (``flow/post_grt.tcl``). On release 1.3's RTL it
+resized 2,315 cells (940 down, 1,013 to a slower threshold) and saved 0.16 mW, 44.70 to 44.54 mW at 1.2 GHz, with
+setup at +21.5 ps and hold at +8.2 ps (scan-in margin 10 ps). On the gated RTL (r41, r42) it found nothing to give
+back, so this saving is 0 in the release.
+
+Saving 2: clock gates on the free-running registers (r40 to r42)
+----------------------------------------------------------------
+
+The RTL puts the free-running registers of u_nc, u_store, u_input and u_decide behind 72 new clock gates, group by
+group (plan, section Release 1.4, Clock gates). Each register keeps its own load condition, and each gate's enable
+covers every cycle in which a register behind it loads, so every register holds the same value in every cycle as in
+release 1.3. ``make equivalence-release13`` proves it register by register with each gate read as its enable (8,278
+registers paired, 2,490 of them under a new name, because the arrays gated by entry became packed arrays; tools
+notes). The unit benches check that every gate gives no edge once its unit is idle and one for every load.
+
+r40 laid out the first versions of the gated units over r39's flow, r41 the merged branches and r42 the final RTL, in
+which the seven tag stages of the nC resolver stay on the free-running clock (plan). From sign-off at 1.2 GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.2 GHz
+     - r39, release 1.3 RTL
+     - r41
+     - r42
+   * - Virus power
+     - 44.54 mW
+     - 37.60 mW
+     - 38.17 mW
+   * - Typical power
+     - 24.78 mW (r36)
+     - 17.29 mW
+     - 17.50 mW
+   * - Flops on the free-running clock
+     - 5,355 (8.97 mW)
+     - 341 (0.60 mW)
+     - 768 (1.24 mW)
+   * - Flops behind gates
+     - 2,889 (4.46 mW)
+     - 7,903 (7.59 mW)
+     - 7,476 (7.42 mW)
+   * - Clock buffers and gates
+     - 603 and 67 (5.86 mW)
+     - 458 and 146 (3.13 mW)
+     - 515 and 139 (3.45 mW)
+   * - Hold buffers
+     - 814 (0.29 mW)
+     - 1,794 (0.64 mW)
+     - 2,032 (0.78 mW)
+   * - Setup and hold at FF in ``func``
+     - +21.5 and +8.2 ps
+     - +19.0 and +7.8 ps
+     - +24.7 and +6.9 ps
+
+The gates took 6.4 mW of the virus run at 1.2 GHz (r39 to r42): the flops drew 4.8 mW less and the clock buffers and
+gates 2.4 mW less, while the hold buffers drew 0.5 mW more. The typical run fell by 7.3 mW. The hold buffers rose again, from 814 to about 2,000, because
+the gated registers hang one gate and a subtree below their gates and the skew between gated and free branches
+needs them. The tag stages cost 0.6 mW of the virus run against r41, where their compare-type gate stood; it was
+left out for its depth and its 1,654 cells (plan).
+
+Saving 3: scan-in hold buffers
+------------------------------
+
+1,448 of release 1.3's hold buffers stood on scan-in pins but drew only 0.14 mW, since a scan-in pin follows its
+neighbour's output only. After the pass of saving 1 about 740 remain on r42, 0.07 mW, most of them behind the gated
+branches' skew.
+
+Saving 4: the clock tree
+------------------------
+
+No change was made to the tree builder's settings. Behind closed gates the leaf buffers stop, which is in saving 2's
+figures: the clock buffers and gates fell from 5.06 mW (r35) to 3.45 mW (r42).
+
+What failed
+-----------
+
+- r37: the scan-in pass at 5 ps padded 612 pins that met it (above).
+- r38: the SRAM gates off the tree changed the tree builder's clustering, and 170 more clock buffers ate the saving
+  of the hold buffers.
+- Power recovery gave 0.16 mW on release 1.3's RTL and nothing on the gated RTL.
+- A gate on the tag stages (r41) saved about 0.6 mW but cost 1,654 cells and an enable six levels deep; the locked
+  bench's ``resets`` run also stopped on a null handle in one build of it (a fault of the simulator's translation of
+  the bench, seen with three different codings of that gate and with none since).
+- The input register's gate stays open in idle cycles while ``in_ready`` is high, because the input register loads
+  the pins then (plan).
+- No data-path saving was made, so the SRAMs (15.8 mW of the virus run) are as in release 1.3.
+
+Clean sign-off of both grades (r43)
+-----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ``8d2278a`` took 25 minutes. It rebuilt r42's layout
+(the same DEF, sha256 ``6744593d07c57ea3...``), passed every project check and gave, side by side at six threads each:
+
+.. code-block:: text
+
+   SIGNOFF PASS cbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS cbe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Both configurations now hold their power target as a goal on ``power_mw`` (37.9 mW at 1.125 GHz, 40.2 mW at
+1.2 GHz), and ``goals`` passed 4 of 4 at each grade. ``make typical`` on the same layout gave the typical run at both
+grades against its own goals (18.29 and 19.82 mW), which passed too. The slowest checks, ``clocks`` and
+``constrained``, took about 20 minutes each.
+
+Power on both workloads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check at TT, release 1.3 from r31 (virus) and r36 (typical), release 1.4 from r43:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload and grade
+     - Release 1.3
+     - Release 1.4
+     - Change
+     - Energy a macroblock, 1.3 and 1.4
+   * - Virus, 1.2 GHz (``cbe_1200``)
+     - 44.70 mW
+     - 38.17 mW
+     - -14.6%
+     - 8.46 and 7.23 nJ
+   * - Virus, 1.125 GHz (``cbe``)
+     - 42.17 mW
+     - 36.05 mW
+     - -14.5%
+     - 8.47 and 7.24 nJ
+   * - Typical, 1.2 GHz (``cbe_1200_typical``)
+     - 24.78 mW
+     - 17.50 mW
+     - -29.4%
+     - 7.46 and 5.27 nJ
+   * - Typical, 1.125 GHz (``cbe_typical``)
+     - 22.87 mW
+     - 15.98 mW
+     - -30.1%
+     - 7.08 and 4.95 nJ
+
+The energy is the check's ``workload_energy_nj`` over the run's decided macroblocks (200 in the virus run, 44 in the
+typical run), so it includes idle and drain cycles. By group at 1.2 GHz, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Virus, 1.3
+     - Virus, 1.4
+     - Typical, 1.3
+     - Typical, 1.4
+   * - SRAMs
+     - 15.45
+     - 15.82
+     - 7.71
+     - 7.73
+   * - Flops
+     - 13.41
+     - 8.67
+     - 9.73
+     - 4.28
+   * - Clock buffers and gates
+     - 5.06
+     - 3.45
+     - 4.47
+     - 2.54
+   * - Repair buffers
+     - 3.27
+     - 3.42
+     - 1.24
+     - 1.28
+   * - Hold buffers
+     - 1.91
+     - 0.78
+     - 0.27
+     - 0.25
+   * - Port buffers and other logic
+     - 5.60
+     - 6.04
+     - 1.36
+     - 1.43
+   * - Total
+     - 44.70
+     - 38.17
+     - 24.78
+     - 17.50
+
+The SRAMs draw 0.37 mW more on the virus run, all of it switching power of the nets that they drive (their read
+data); this was not examined further. Each saving at the step that decided it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Saving
+     - Decided at
+     - Virus, 1.2 GHz
+     - Typical, 1.2 GHz
+   * - SRAM gates on the taps, with the scan-in hold pass
+     - r35 to r38
+     - 0 (hold buffers -1.65 mW, clock buffers +0.80 mW, the rest +0.85 mW)
+     - not measured
+   * - Power recovery after global routing
+     - r38 to r39
+     - -0.16 mW on release 1.3's RTL, 0 on the gated RTL
+     - not measured
+   * - Clock gates on the free-running registers
+     - r39 to r42
+     - -6.37 mW
+     - -7.28 mW against r36
+   * - Scan-in hold buffers and the clock tree
+     - within the rows above
+     - counted there
+     - counted there
+
+Flops and buffers
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells, from the final netlist
+     - Release 1.3 (r35)
+     - Release 1.4 (r43)
+   * - Flops on ``clk`` behind clock gates
+     - 2,889 of 8,244 (35.0%)
+     - 7,476 of 8,244 (90.7%)
+   * - Flops on the free-running ``clk``: u_nc, u_store, u_input, u_decide, others
+     - 1,998, 1,808, 789, 652, 108
+     - 541, 40, 8, 71, 108
+   * - Clock gates
+     - 67
+     - 139
+   * - Clock buffers
+     - 433
+     - 515
+   * - Hold buffers: on SRAM pins, on scan-in pins, other
+     - 708, 1,448, 1,755
+     - 0, 740, 1,292
+   * - Repair buffers
+     - 3,262
+     - 3,248
+
+The 108 other free-running flops are the 40 spare flops, 64 of the register file's and the four of two reset
+synchronizers on ``clk``. The 541 of u_nc are its tag stages (427), the block decode and the outputs of the resolver.
+
+Slack, drop, leakage and the other targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack from sign-off's tables in ps; release 1.3 from r31:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - 1.125 GHz, 1.3 / 1.4
+     - 1.2 GHz, 1.3 / 1.4
+   * - ``func`` setup (SS)
+     - +72.4 / +80.2
+     - +16.9 / +24.7
+   * - ``mbist`` setup (SS)
+     - +78.0 / +80.2
+     - +22.5 / +24.7
+   * - ``shift`` setup (SS)
+     - +658.3 / +647.4
+     - +602.8 / +591.9
+   * - Hold at FF, every mode
+     - +17.4 / +6.9
+     - +17.4 / +6.9
+   * - Hold at SS, every mode
+     - +31.4 / +19.7
+     - +31.4 / +19.7
+
+The worst setup path at both grades is now the lambda product in u_decide (``length_lambda_q`` to
+``product_high_q``), and the store's write data into bank 3, release 1.3's worst path at 1.2 GHz, keeps +104.6 ps
+(r42, ``scripts/path_detail.tcl``) with its SRAM clocked 105 ps ahead of its launching register. The worst hold at FF
+is a scan-in pin in u_nc's tag stages (+6.9 ps): recovery spent 10.5 ps of hold on the scan-in pins, whose own
+margin in the flow is now 10 ps.
+
+- Static drop at 1.2 GHz: VDD 0.97% (6.79 mV) and VSS 0.84% (5.89 mV), against 1.07% and 0.81% in release 1.3; at
+  1.125 GHz 0.91% and 0.79% against 1.01% and 0.76%. The worst VSS point moved to the root of the input register's
+  gated tree (``clkbuf_0_u_input__0425_``), and VSS rose by 0.03 points of the 2.4% limit at both grades.
+- Leakage of the final netlist (``make leakage``, report only): 1.544 mW at SS and 1.310 mW at FF, of which the SRAMs'
+  typical view gives 1.289 mW at both; release 1.3's netlist gives 1.516 and 1.308 mW. At TT it is 1.328 mW.
+- Utilization: 53.68% after global placement (release 1.3: 53.58%) and 55.07% after layout (55.42%).
+- Throughput and latency: 210 cycles a macroblock at 1.125 GHz and 211 at 1.2 GHz, and the decision at edge 13, as in
+  release 1.3.
+- SLVT share: 7.1% against release 1.3's 5.1%, within the 35% limit but higher (below).
+
+SLVT share by repair step (r43)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   step                                           cells   SLVT  share  added
+   synthesis                                      36472   1528   4.2%  +1528
+   global placement                               40476   1904   4.7%   +376
+   placement: resized and legalized               40730   2007   4.9%   +103
+   clock tree: setup and hold repair              42591   2349   5.5%   +342
+   clock tree: BIST setup repair                  42591   2470   5.8%   +121
+   clock tree: hold repair                        42594   2470   5.8%     +0
+   global route: repair                           43072   2096   4.9%   -374
+   global route: power recovery                   43072   2096   4.9%     +0
+   global route: BIST setup repair                43072   3077   7.1%   +981
+   global route: hold repair                      43228   3075   7.1%     -2
+   final layout                                   43228   3075   7.1%     +0
+
+On release 1.3 (r30) the repair after global routing took the share down to 2.6% and the BIST pass back to 5.1%. On
+r43 that repair only took it to 4.9%, and the BIST pass added about as much as before (981 cells against 1,128).
+Against r30 the final SLVT cells grew in u_decide (372 to 660), u_store (112 to 333) and the repair buffers (350 to
+530). These paths were not traced. The store's part is most likely BIST's write data into the SRAM pins, which lost
+about 100 ps to the SRAMs' earlier clock, and u_decide holds most of the new gates' enables, which must arrive before
+a gate that is clocked up to 150 ps ahead of the registers. The share barely moves the power (the cells' leakage at
+TT is 0.04 mW), and no attempt was made to bring it back, so it stands as an open item.
