@@ -433,3 +433,12 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 53.68% placed, 55.07% final
      - ``release14``
+   * - r43, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``8d2278a`` (release 1.4, DEF as r42)
+     - final, SIGNOFF PASS for ``cbe`` and ``cbe_1200``, every project check passing; virus 36.05 and 38.17 mW
+     - +80.2 at 888.8 ps, +24.7 at 833.3 ps (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 53.68% placed, 55.07% final
+     - ``release14``
