@@ -8,11 +8,52 @@ and on ``reg_clk`` at 200 MHz, and it is fed
 from VDD and VSS bumps directly above it. These notes give what the top level needs to place, feed, clock, time and
 test it. The behaviour at the ports is specified in the interface note and the design in the plan.
 
-Every figure names the run it comes from. The release 1.3 layout is run r31, built by a clean ``make signoff`` from
-commit ``9cf4ce5`` and signed off at both grades (record ``release13``); its hand-off views are written "r33 views".
+Every figure names the run it comes from. The release 1.4 layout is run r43, built by a clean ``make signoff`` from
+commit ``8d2278a`` and signed off at both grades (record ``release14``). The release 1.3 layout is run r31, built by a
+clean ``make signoff`` from commit ``9cf4ce5`` and signed off at both grades (record ``release13``); its hand-off
+views are written "r33 views".
 Figures that name r17 are release 1.0's: r17 was built by a clean ``make signoff`` from commit ``2a3cbe1`` (record
 ``closure``), "r17 sign-off" is the release sign-off run on that layout (record ``release``), and "r17 views" its
 views.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the release 1.0 frame with the function, ports and both speed grades of release 1.3,
+and less power (plan, section Release 1.4). Most of the block's registers now stand behind clock gates, and the SRAMs
+are clocked from their slice's tap. For the top it changes the following:
+
+- Function, ports, register map, ``ID`` (0x43424503) and every port's cycle behaviour are release 1.3's, and the
+  interface note is unchanged. The decision takes 13 cycles and a BIST run 17,923 cycles.
+- The abstract, ports, pin shapes, pin order, outline, SRAM places and supply mesh are release 1.0's.
+- Power at TT from sign-off (r43), against release 1.3's r31:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Workload
+       - 1.125 GHz
+       - 1.2 GHz
+     * - Virus run
+       - 36.05 mW (42.17)
+       - 38.17 mW (44.70)
+     * - Typical run (the bench's ``stalls`` run)
+       - 15.98 mW (22.87)
+       - 17.50 mW (24.78)
+
+  The static drop on the virus run is 0.91% on VDD and 0.79% on VSS at 1.125 GHz and 0.97% and 0.84% at 1.2 GHz,
+  against 2.4%. Leakage is 1.33 mW at TT and 1.54 mW at SS, of which the SRAMs' typical view gives 1.29 mW.
+- The mean clock arrival at the port registers is later: 295.6 ps at SS, 208.5 ps at TT and 160.6 ps at FF, against
+  272.5, 193.7 and 150.2 ps in release 1.3 (sign-off ``clocks``). The port budgets count from that mean, so a top
+  balanced to release 1.3 must bring ``clk`` to the block's pin about 23 ps earlier at SS (10 ps at FF), or take the
+  difference out of the port slack. The port registers stay within 10.5 ps of the mean at SS and 9.5 ps at FF.
+- The clock gates take ``test_scan_en`` as their test enable, so every register shifts in ``shift`` as before. The
+  chains keep their lengths and polarities, but the layout is new and the flops' order along each chain is new again
+  (``scan_chains.txt`` in the flow's results).
+- Hold inside the block is thinner: +6.9 ps at FF on a scan-in pin (release 1.3: +17.4 ps). A top that times the
+  block flat should leave the few picoseconds that flat timing reads worse inside a block.
+- In ``mbist`` the units' new gates stay closed, since the units are idle, and BIST's gate and the SRAM gates run as
+  in release 1.3.
 
 Release 1.3
 -----------
