@@ -373,7 +373,10 @@ Clocks
 
 ``clk`` enters at the middle of the north edge and drops to a root buffer in the middle band, which drives a trunk
 east and west to one tap buffer in each of the five slices. The leaf trees hang below the taps. Each SRAM is clocked
-through its wrapper's clock gate, one level below its slice's leaves (the plan, section Floorplan). ``reg_clk`` enters
+through its wrapper's clock gate. Up to release 1.3 that gate was a sink of its slice's leaf tree, one level below
+the leaves (the plan, section Floorplan); from release 1.4 it hangs on its slice's tap, so each SRAM is clocked about
+100 ps ahead of its registers at SS, and most registers hang one gate below the leaves behind their units' clock
+gates. ``reg_clk`` enters
 on the west edge and clocks only the register port's side of the handshake and scan chain 7.
 
 .. list-table:: Clock arrival at the register clock pins in ps, by corner (r17 sign-off; the same in every mode)
