@@ -7,52 +7,98 @@ coefficients to the entropy coder. It is one flat block in ASAP7, with four lane
 eight-bank residual store and a two-bank above-row count buffer), a register port on its own clock and a memory BIST
 controller. One layout serves two speed grades: 1.125 GHz and 1.2 GHz.
 
-![Routed layout of release 1.3](doc/layout.png)
+![Routed layout of release 1.4](doc/layout.png)
 
-Release 1.3 is this commit's design. It adds the 1.2 GHz speed grade: the same RTL, function, ports, register map and
-`ID` (0x43424503) as release 1.2, synthesized and laid out for 833.3 ps, and signed off at both grades on the one
-layout, in release 1.0's frame (section Release 1.3).
+Release 1.4 is this commit's design. It draws less power than release 1.3 with the same function, ports, register
+map, `ID` (0x43424503), abstract and speed grades: most registers now stand behind clock gates, and the SRAMs are
+clocked from their slice's tap. It is one layout at 833.3 ps, signed off at both grades in release 1.0's frame
+(section Release 1.4).
 
 The design is specified in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), and the review of
 the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-All figures are from run r31, the `make signoff SIGNOFF_FLAGS=--record` run from a clean checkout of commit
-`9cf4ce5`, unless the last column names another run. Its verdicts are **SIGNOFF PASS** for `cbe` (1.125 GHz) and for
+All figures are from run r43, the `make signoff SIGNOFF_FLAGS=--record` run from a clean checkout of commit
+`8d2278a`, unless the last column names another run. Its verdicts are **SIGNOFF PASS** for `cbe` (1.125 GHz) and for
 `cbe_1200` (1.2 GHz), and every project check passed. The figures of both are recorded in `runs/signoff.csv` and
-described in [runs/release13.rst](runs/release13.rst), which also compares them with release 1.2.
+described in [runs/release14.rst](runs/release14.rst), which also compares them with release 1.3.
 
 | Target | Specification | 1.125 GHz, `cbe` | 1.2 GHz, `cbe_1200` | Run |
 |---|---|---|---|---|
-| Core clock | 888.8 ps or 833.3 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup +72.4 ps in `func`, +78.0 ps in `mbist` (release 1.2: +30.0 ps) | setup +16.9 ps in `func`, +22.5 ps in `mbist` | r31, sign-off `slack` |
-| Hold | at SS and FF, 8 ps uncertainty | +17.4 ps (FF), +31.4 ps (SS) in every mode (release 1.2: +14.8 ps) | the same | r31, sign-off `slack` |
-| BIST at speed | timed in `mbist` like the rest | data words into the SRAMs +159.7 ps setup, +21.8 ps hold; SRAM outputs into the fail bits +127.9 ps setup | +104.2 ps and +21.8 ps; +72.4 ps | r31, sign-off's tables, `scripts/bist_slack.py` |
-| Register clock | 200 MHz, asynchronous | met; crossings listed and checked | the same | r31, sign-off `slack`, `crossings` |
-| Scan shift | 100 MHz | setup +658.3 ps, hold +17.4 ps; every chain shifts | setup +602.8 ps, hold +17.4 ps | r31, sign-off `slack`, `make scan-shift` |
-| Port budgets | south in 356 ps, north out 400 ps, register port 2.5 ns, in ps at both grades | met, counted from the mean clock arrival | met | r31, sign-off `sdc`, `slack` |
-| SLVT share | at most 35% of instances | 5.1% (release 1.2: 6.3%), traced step by step | the same layout | r31, `make slvt-share`; r30, `scripts/vt_trace.py` |
-| Utilization | 53% | 53.58% after global placement with scan flops and spare cells; 55.42% after layout | the same layout | r31, `make check_floorplan`; r30, the same check on the final DEF |
-| Outline | 4:1, fixed at RTL freeze; die at most 26,244 um2 | die 324.00 x 81.00 um (26,244 um2), core 319.68 x 76.68 um, as release 1.0 | the same | r31, sign-off `goals`; r33, sign-off `frozen` |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signal wire on M2 to M7 only; V7 to M9 as release 1.0 | the same | r31, sign-off `routing`; r33, `frozen` |
-| Static IR drop | 3% at 1.25 x virus power, so 2.4% at the virus power | VDD 1.01%, VSS 0.76% at 42.17 mW | VDD 1.07%, VSS 0.81% at 44.70 mW | r31, sign-off `ir`, `power` |
-| Decision latency | at most 14 cycles after the last beat | 13 (11.6 ns) | 13 (10.8 ns) | r31, bench `sustained` |
-| Throughput | 8 candidates in 224 cycles | 210 cycles a macroblock, 5.36 M macroblocks/s | 211 cycles, 5.69 M macroblocks/s | r31, bench `sustained` |
+| Power, virus run | at least 10% below release 1.3 (42.17 mW and 44.70 mW at TT), held as a `power_mw` goal | 36.05 mW, -14.5%; 7.24 nJ a macroblock | 38.17 mW, -14.6%; 7.23 nJ a macroblock | r43, sign-off `power`, `goals` |
+| Power, typical run (`test=stalls`) | at least 20% below release 1.3 on the same run (22.87 mW and 24.78 mW, r36), held as a goal | 15.98 mW, -30.1%; 4.95 nJ a macroblock | 17.50 mW, -29.4%; 5.27 nJ a macroblock | r43 layout, `make typical` |
+| Core clock | 888.8 ps or 833.3 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup +80.2 ps in `func` and `mbist` (release 1.3: +72.4 and +78.0 ps) | setup +24.7 ps in `func` and `mbist` (+16.9 and +22.5 ps) | r43, sign-off `slack` |
+| Hold | at SS and FF, 8 ps uncertainty | +6.9 ps (FF), +19.7 ps (SS) in every mode (release 1.3: +17.4 and +31.4 ps) | the same | r43, sign-off `slack` |
+| Register clock | 200 MHz, asynchronous | met; crossings listed and checked | the same | r43, sign-off `slack`, `crossings` |
+| Scan shift | 100 MHz | setup +647.4 ps, hold +6.9 ps; every chain shifts | setup +591.9 ps, hold +6.9 ps | r43, sign-off `slack`, `make scan-shift` |
+| Port budgets | south in 356 ps, north out 400 ps, register port 2.5 ns, in ps at both grades | met, counted from the mean clock arrival | met | r43, sign-off `sdc`, `slack` |
+| SLVT share | at most 35% of instances; release 1.3's 5.1% to stay | 7.1%, traced step by step (open item) | the same layout | r43, `make slvt-share`, `scripts/vt_trace.py` |
+| Utilization | 53% | 53.68% after global placement with scan flops and spare cells; 55.07% after layout (release 1.3: 53.58% and 55.42%) | the same layout | r43, `make check_floorplan` and the flow's final report |
+| Outline | 4:1, fixed at RTL freeze; die at most 26,244 um2 | die 324.00 x 81.00 um (26,244 um2), core 319.68 x 76.68 um, as release 1.0 | the same | r43, sign-off `goals`; `make frame` |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signal wire on M2 to M7 only; V7 to M9 as release 1.0 | the same | r43, sign-off `routing`; `make frame` |
+| Static IR drop | 3% at 1.25 x virus power, so 2.4% at the virus power | VDD 0.91%, VSS 0.79% at 36.05 mW | VDD 0.97%, VSS 0.84% at 38.17 mW | r43, sign-off `ir`, `power` |
+| Decision latency | at most 14 cycles after the last beat | 13 (11.6 ns) | 13 (10.8 ns) | r43, bench `sustained` |
+| Throughput | 8 candidates in 224 cycles | 210 cycles a macroblock, 5.36 M macroblocks/s | 211 cycles, 5.69 M macroblocks/s | r43, bench `sustained` |
 | Throughput at `LANES` = 3 | lanes/4 of the rate, so at most 298 cycles | 280 cycles a macroblock, decision within 14 | not run at 1.2 GHz | `make lanes3` (`sustained`) in `make test` |
-| Size | about 50,000 cells, ten 256x64 SRAMs | 36,061 cells after synthesis (8,260 registers), 44,456 placed with 420 spare cells and 40 ties among them; ten SRAMs | the same | r31, sign-off `size`, `placement` |
-| Verification | self-checking bench, coverage, mutants | 12 of 12 runs pass on the RTL and on both netlists; lines 99.7%, branches 98.7%; mutants 30 of 30 and 19 of 20 | the same runs at 1.2 GHz; lines 100%, branches 99.2%; mutants 30 of 30 and 19 of 20 | r31, sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| BIST | passes in simulation on the final netlist; finds intra-word coupling | finds a stuck cell, an address fault, three couplings between words, an NPSF and 18 drawn couplings within a word, and passes once they are released; 17,923 cycles a run (15.93 us) | the same, 14.94 us a run | r31, sign-off `gatesim`, `faults` |
-| Equivalence | final netlist equal to the RTL | proved register by register, every compare point, no exception | the same netlist | r31, sign-off `rtl`, `equiv` |
-| Spare cells | for metal-only fixes | 20 groups, 420 cells with 40 SDFH flops, off the chains, none used | the same | r31, `make check_floorplan` |
-| Frame of release 1.0 | same die, pins, pin order, SRAM places, grid | ports, pins, pin order, outline and V7 to M9 unchanged; SRAM places, supply wiring and `cbe.lef` identical | one abstract for both | r33, `make frame` |
+| Size | about 50,000 cells, ten 256x64 SRAMs | 36,472 cells after synthesis (8,260 registers, 139 clock gates), 43,228 placed cells; ten SRAMs | the same | r43, sign-off `size`, `placement` |
+| Verification | self-checking bench, coverage, mutants | 12 of 12 runs pass on the RTL and on both netlists; lines 99.7%, branches 95.8% (release 1.3: 98.7%); mutants 29 of 30 and 18 of 20 | the same runs at 1.2 GHz; lines 100%, branches 96.4%; mutants 29 of 30 and 18 of 20 | r43, sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| BIST | passes in simulation on the final netlist; finds intra-word coupling | as release 1.3; 17,923 cycles a run (15.93 us) | 14.94 us a run | r43, sign-off `gatesim`, `faults` |
+| Equivalence | final netlist equal to the RTL; release 1.4's RTL equal to release 1.3's | proved register by register; the RTL against release 1.3's with each clock gate read as its enable (8,278 registers) | the same netlist | r43, sign-off `rtl`, `equiv`; `make equivalence-release13` |
+| Spare cells | for metal-only fixes | 20 groups, 420 cells with 40 SDFH flops, off the chains, none used | the same | r43, `make check_floorplan` |
+| Frame of release 1.0 | same die, pins, pin order, SRAM places, grid | see section Release 1.4 | one abstract for both | `make frame` |
 
-The drop maps of the power-virus run at 1.2 GHz on the release 1.3 layout are `doc/ir/ir_r30_1200_*.png`, drawn by
-the flow's `ir_map_signoff` target from r30 sign-off's own solution (r31 rebuilt the same DEF). The maps of earlier
-layouts are there too: release 1.2 (`ir_r24_*.png`), before and after the grid fixes (`ir_before_*.png`, r12;
+The drop maps of the power-virus run at 1.2 GHz on the release 1.4 layout are `doc/ir/ir_r43_1200_*.png`, drawn by
+the flow's `ir_map_signoff` target from r43 sign-off's own solution. The maps of earlier layouts are there too:
+release 1.3 (`ir_r30_1200_*.png`), release 1.2 (`ir_r24_*.png`), before and after the grid fixes (`ir_before_*.png`, r12;
 `ir_after_*.png`, r14; records [runs/ir-before.rst](runs/ir-before.rst) and [runs/ir-after.rst](runs/ir-after.rst)),
 release 1.0 (`ir_final_*.png`, r17) and release 1.1 (`ir_eco1_*.png`, r19). The table of runs is
 [runs/runs.rst](runs/runs.rst). Chip integration takes the block with [doc/integration.rst](doc/integration.rst),
-whose section Release 1.3 gives what changes for the top.
+whose section Release 1.4 gives what changes for the top.
+
+## Release 1.4
+
+Release 1.4 is a power-recovery revision of release 1.3. The plan's section Release 1.4 gives release 1.3's power
+budget by group and unit at both grades, names the typical workload before the first attempt (the locked bench's run
+`stalls`: idle cycles, mostly fewer than eight candidates, mostly zero and sparse blocks) and orders the savings by
+worth. The record, [runs/release14.rst](runs/release14.rst), gives each saving's figures before and after, what failed,
+and the flops and buffers before and after.
+
+- The free-running registers of the nC resolver, store, input stage and compare stand behind 72 new clock gates,
+  each enabled in every cycle in which a register behind it loads. 7,476 of the 8,244 flops on `clk` are now gated
+  (release 1.3: 2,889). `make equivalence-release13` proves the RTL equal to release 1.3's register by register, with
+  each gate read as its enable, and the unit benches check that every gate closes when its unit is idle. This took
+  6.4 mW of the virus run and 7.3 mW of the typical run at 1.2 GHz.
+- Each SRAM's clock gate hangs on its slice's tap instead of the leaves, so the SRAM is clocked about 100 ps ahead of
+  its registers: the 708 hold buffers on SRAM pins are gone, and release 1.3's worst path at 1.2 GHz (the store's
+  write data into bank 3) went from +16.9 to +104.6 ps.
+- Scan-in pins get a hold pass of their own at 10 ps, in place of the flow's 20 ps margin for long wires.
+- Power recovery by sizing after global routing found nothing to give back on the gated design.
+- No data-path change was made, so the pipeline, the units' functions and the interface note are release 1.3's.
+
+Runs on the release 1.4 layout:
+
+- `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `8d2278a` (run r43, 25 minutes) built the layout
+  (DEF sha256 `6744593d07c57ea3...`), passed every project check and gave
+  `SIGNOFF PASS cbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record` and
+  `SIGNOFF PASS cbe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`. Each configuration
+  holds its virus target as a goal on `power_mw`. The commits after `8d2278a` change documents, records, the
+  recorded figures, the layout picture and drop maps; no input of synthesis, of the layout or of sign-off changed.
+- `make typical` on that layout measured the typical run with `signoff/cbe_typical.toml` and
+  `signoff/cbe_1200_typical.toml`, each against its own goal: 15.98 mW and 17.50 mW, against release 1.3's 22.87 and
+  24.78 mW on its own layout (r36). `make leakage` gave 1.544 mW at SS and 1.310 mW at FF (release 1.3: 1.516 and
+  1.308 mW).
+
+| Workload | Grade | Release 1.3 | Release 1.4 | Target | Run |
+|---|---|---|---|---|---|
+| virus | 1.125 GHz | 42.17 mW | 36.05 mW (-14.5%) | at most 37.9 mW | r31, r43 |
+| virus | 1.2 GHz | 44.70 mW | 38.17 mW (-14.6%) | at most 40.2 mW | r31, r43 |
+| typical (`stalls`) | 1.125 GHz | 22.87 mW | 15.98 mW (-30.1%) | at most 18.29 mW | r36, r43 layout |
+| typical (`stalls`) | 1.2 GHz | 24.78 mW | 17.50 mW (-29.4%) | at most 19.82 mW | r36, r43 layout |
+
+For the top, release 1.4 changes no port, pin, pin order, register or `ID`. The mean clock arrival at the port
+registers is about 23 ps later at SS, hold inside the block is thinner, and the chains' order is new
+([doc/integration.rst](doc/integration.rst), section Release 1.4).
 
 ## Release 1.3
 
@@ -122,14 +168,17 @@ setup and +14.8 ps hold, 6.3% SLVT and a drop of 1.05% on VDD at 43.1 mW; `--rel
 
 Each release is a tag, and `make signoff` in a clean checkout of the tag rebuilds and signs off its layout, as run
 r20 did for `v1.1` (both of its layouts with release 1.1's checksums), run r22 did for the layout of `v1.0` (r17's
-checksum), r26 for `v1.2` and r35 for `v1.3`; `make views` there writes that release's views:
+checksum), r26 for `v1.2` and r35 for `v1.3`; `make views` there writes that release's views. Release 1.3's typical
+power was measured on its own layout (r36) by copying release 1.4's `signoff/cbe_typical*.toml` and
+`signoff/cbe_1200_typical*.toml` into a built checkout of `v1.3` and running each with `--only power`:
 
 | Release | Tag | Design | Rebuilt by | Record |
 |---|---|---|---|---|
 | 1.0 | `v1.0` | the first layout, `ID` 0x43424501, BIST with solid and checkerboard backgrounds (5,123 cycles) | `git checkout v1.0 && make signoff` | [runs/closure.rst](runs/closure.rst), [runs/release.rst](runs/release.rst) |
 | 1.1 | `v1.1` | release 1.0 with a metal-only ECO in 11 spare cells: `CTRL.SKIP_DIS`, `ID` 0x43424502 | `git checkout v1.1 && make signoff` (release 1.0, then ECO 1 on it, from `eco/` and `flow/eco1.tcl` at that tag) | [runs/eco1.rst](runs/eco1.rst) |
 | 1.2 | `v1.2` | a new layout in release 1.0's frame: release 1.1 folded in, `ID` 0x43424503, BIST over seven backgrounds (17,923 cycles) | `git checkout v1.2 && make signoff`: that tag's constraints, flow and `signoff/cbe.toml` build and judge the 1.125 GHz layout of r24 (r27 rebuilt its DEF, sha256 `1a7d1df61de6757a...`, with `make layout`); the tag holds no 1.2 GHz configuration | [runs/release12.rst](runs/release12.rst) |
-| 1.3 | `v1.3` | release 1.2's design with the 1.2 GHz speed grade: one layout at 833.3 ps, signed off at 1.125 GHz (`cbe`) and 1.2 GHz (`cbe_1200`) in release 1.0's frame | `git checkout v1.3 && make signoff` (both grades side by side) | [runs/release13.rst](runs/release13.rst) |
+| 1.3 | `v1.3` | release 1.2's design with the 1.2 GHz speed grade: one layout at 833.3 ps, signed off at 1.125 GHz (`cbe`) and 1.2 GHz (`cbe_1200`) in release 1.0's frame | `git checkout v1.3 && make signoff` (both grades side by side; r35 rebuilt DEF sha256 `1a80b0d2d85700fe...`) | [runs/release13.rst](runs/release13.rst) |
+| 1.4 | `v1.4` | release 1.3's function, ports and grades with less power: clock gates on the free-running registers, SRAM gates on the taps, a scan-in hold pass; the virus run 14.5% and the typical run 30% below release 1.3 | `git checkout v1.4 && make signoff`, then `make typical` for the typical run | [runs/release14.rst](runs/release14.rst) |
 
 ## Status
 
@@ -141,6 +190,11 @@ Closed:
   cells, placement, clock tree, repair, routing and GDS merge, with the final netlist proved equal to the RTL.
 - The register-by-register `rtl` check proves every compare point with no `[[retimed]]` entry
   ([runs/rtl-pairing.rst](runs/rtl-pairing.rst)).
+- Release 1.4: the virus run 14.5% and 14.6% below release 1.3 at 1.125 and 1.2 GHz and the typical run 30.1% and
+  29.4% below, both held as goals; both grades signed off from a clean build with every project check passing (r43);
+  the RTL proved equal to release 1.3's with each clock gate read as its enable; every new gate checked closed when
+  its unit is idle by the unit benches; the input skid-buffer lines that the top bench misses at 888.8 ps reached and
+  checked by a unit-bench case ([runs/release14.rst](runs/release14.rst)).
 - Release 1.3: the 1.2 GHz speed grade on one layout with 1.125 GHz, both signed off from a clean build with every
   project check passing, the release bars passed at both grades, the frame of release 1.0 shown equal in a recorded
   run, and the SLVT share traced step by step ([runs/release13.rst](runs/release13.rst)).
@@ -189,12 +243,26 @@ Open and known weaknesses:
   hand-off views' read-back and a top that reads the views with OpenSTA do not time them; the layout flow and sign-off
   do. In the flow's BIST pass 14 endpoints have no setup check (three reset synchronizers' first stages and 11
   tie-driven bits of `reg_rdata`), which were not examined further.
-- The 1.2 GHz grade's worst path is the store's write data into bank 3's SRAM (+16.9 ps), through the hold buffers
-  that the SRAM's hold needs; it is the first to watch in a later change.
+- The SLVT share rose from release 1.3's 5.1% to 7.1% (limit 35%), most of it in the flow's BIST-mode setup pass after
+  global routing; no attempt was made to bring it back ([runs/release14.rst](runs/release14.rst)).
+- Hold at FF is +6.9 ps (release 1.3: +17.4 ps), on scan-in pins, whose own hold margin in the flow is 10 ps.
+- The worst VSS drop rose by 0.03 points at both grades (0.84% at 1.2 GHz), at the root of the input register's gated
+  tree, while VDD fell; both are far under 2.4%.
+- Sign-off's branch coverage fell from 98.7% to 95.8% at 1.125 GHz (limit 90%), and its mutant draw has three
+  survivors: a lane run mutant (`rtl/cbe_lane.sv:218`) in logic that release 1.4 did not change; a store entry gate's
+  reset term inverted (`rtl/cbe_store.sv:149`), which changes only power and the reset of entries that are never read
+  before they are opened, and which the store unit bench catches since the gate then opens when idle; and a deferred
+  entry's own load condition stuck at 1 (`rtl/cbe_nc.sv:883`), which loads an entry that is not valid and that
+  nothing reads, so that no bench can see it. The last two have no test at the top level.
+- The input register's gate stays open in idle cycles while `in_ready` is high, because the input register loads the
+  pins then and must keep release 1.3's values; the nC resolver's seven tag stages (427 flops) stay on the
+  free-running clock (plan, section Release 1.4).
+- No data-path saving was made (no SRAM write skipped for an all-zero word), so the SRAMs draw as in release 1.3.
+- The arrays gated by entry became packed arrays, so 2,490 register bits have new names in the netlists; the proof
+  against release 1.3 pairs them by function.
 - `make lanes3` runs the bench at three lanes at the 1.125 GHz grade's clock only.
-- With the bench at 888.8 ps, four lines of the input unit's skid buffer (a beat taken into the skid register while
-  the port register is held, and the port register loaded from it) are never reached; at 833.3 ps the bench's
-  stimulus meets the core clock at other edges and reaches them. No run aims at that case.
+- With the top bench at 888.8 ps, four lines of the input unit's skid buffer are never reached by sign-off's coverage,
+  which reads the top bench only; the input unit bench's skid case reaches and checks them in both simulators.
 - The locked limits give port budgets for `func` and `mbist` only. Sign-off needs a delay on every port in `shift`
   too, so the configuration keeps the functional budgets there.
 - The hand-off views carry the place-and-route tool's `generated-by` line, which names it.
@@ -209,7 +277,7 @@ It runs the reference model's tests, lint, the testbench (twelve runs, in Verila
 (lock, design, bench, coverage, mutants) for both grades side by side, synthesis and its equivalence proof, the flow
 through placement with the placed-design and floorplan checks, the placed netlist's proof against the synthesized
 one, early sign-off on the placed DEF for both grades, the scan shift check on the placed netlist and the four-state
-run on the RTL.
+run on the RTL, and the proof of the RTL against release 1.3's (`make equivalence-release13`).
 
 `make test`, and so CI, also runs every testbench run at three lanes (`make lanes3`) and the unit benches under
 `tests/unit` in the four-state simulator and in Verilator (`make unit`). `make signoff` runs the testbench at four
@@ -221,6 +289,8 @@ lanes on the RTL and both netlists through sign-off. The testbench in the four-s
     make signoff SIGNOFF_FLAGS=--release  # the same, with the release bars
     make views       # hand-off views in build/views, each grade's Liberty and SDC in build/views/1125 and 1200
     make frame       # release 1.0 rebuilt from its tag in build/release10, and this layout's frame held to it
+    make typical     # the typical run's power at both grades on the layout, each against its goal
+    make leakage     # leakage of the final netlist at SS and FF, for the record
 
 The layout is built once, with six threads (`NUM_CORES`; the layout repeats exactly only at a fixed count), for
 833.3 ps. `make signoff` then runs `signoff/cbe.toml` (1.125 GHz) and `signoff/cbe_1200.toml` (1.2 GHz) side by side
@@ -244,9 +314,9 @@ only if both give SIGNOFF PASS and every project check passes.
 | `tb/` | self-checking top-level testbench |
 | `model/`, `tests/` | Python reference model, its tests, generated test vectors (`tests/cases`), unit benches, the faults that sign-off plants (`tests/faults`) |
 | `constraints/` | SDC by mode (`func`, `shift`, `mbist`), the table of speed grades (`cbe_grade.sdc`) and the layout flow's SDC |
-| `flow/` | flow settings and hook scripts: outline, floorplan, grid, scan, port buffers, clock tree, repair, SLVT tables by step, views, drop maps, pictures |
-| `scripts/` | the project's own checks (floorplan, scan and spare-cell targets, placed design, scan shift, SLVT share, frame of release 1.0, unit benches), DRC windows drawn, BIST slack and path classes from sign-off's tables, worst paths by class, the SLVT trace by step |
+| `flow/` | flow settings and hook scripts: outline, floorplan, grid, scan, port buffers, clock tree and SRAM gates, scan-in hold, repair and power recovery, SLVT tables by step, views, drop maps, pictures |
+| `scripts/` | the project's own checks (floorplan, scan and spare-cell targets, placed design, scan shift, SLVT share, frame of release 1.0, unit benches), DRC windows drawn, BIST slack and path classes from sign-off's tables, worst paths by class, the SLVT trace by step, the power budget from sign-off's power table, leakage at SS and FF |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of the two grades (`cbe.toml` at 1.125 GHz, `cbe_1200.toml` at 1.2 GHz, both with `cbe_common.toml`), the frame check against release 1.0 (`cbe_frame.toml`), locked limits, pending list |
+| `signoff/` | sign-off configurations of the two grades (`cbe.toml` at 1.125 GHz, `cbe_1200.toml` at 1.2 GHz, both with `cbe_common.toml`), the typical run's power at each grade (`cbe_typical.toml`, `cbe_1200_typical.toml`, each with its own limits file), the frame check against release 1.0 (`cbe_frame.toml`), locked limits, pending list |
 | `doc/` | plan, interface, design review, integration notes, drop maps, layout picture |
 | `runs/` | table of runs and a record of each run that decided something |
