@@ -252,8 +252,10 @@ Open and known weaknesses:
   survivors: a lane run mutant (`rtl/cbe_lane.sv:218`) in logic that release 1.4 did not change; a store entry gate's
   reset term inverted (`rtl/cbe_store.sv:149`), which changes only power and the reset of entries that are never read
   before they are opened, and which the store unit bench catches since the gate then opens when idle; and a deferred
-  entry's own load condition stuck at 1 (`rtl/cbe_nc.sv:883`), which loads an entry that is not valid and that
-  nothing reads, so that no bench can see it. The last two have no test at the top level.
+  entry's own load condition stuck at 1 (`rtl/cbe_nc.sv:883`), which also loads the entry with blocks that are not
+  deferred. Sign-off's proof did not decide the last one within its bound and no bench catches it, so it stands as a
+  listed miss; it needs a bench case in which a deferred entry is still waiting when a later candidate's block of the
+  same position arrives, if the design allows that. The last two have no test at the top level.
 - The input register's gate stays open in idle cycles while `in_ready` is high, because the input register loads the
   pins then and must keep release 1.3's values; the nC resolver's seven tag stages (427 flops) stay on the
   free-running clock (plan, section Release 1.4).
