@@ -382,3 +382,31 @@ Against r30 the final SLVT cells grew in u_decide (372 to 660), u_store (112 to 
 about 100 ps to the SRAMs' earlier clock, and u_decide holds most of the new gates' enables, which must arrive before
 a gate that is clocked up to 150 ps ahead of the registers. The share barely moves the power (the cells' leakage at
 TT is 0.04 mW), and no attempt was made to bring it back, so it stands as an open item.
+
+Mutants and coverage (r43)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutants caught 29 of 30 over all modules and 18 of 20 in control logic at both grades (release 1.3: 30 of
+30 and 19 of 20), one of each proved equivalent and replaced. The survivors:
+
+- ``rtl/cbe_lane.sv:218``, a lane's run bit stuck at 1 in ``run_next``: the lanes are unchanged since release 1.3, and
+  the draw reached this line only now because edits elsewhere moved it. Not answered yet.
+- ``rtl/cbe_store.sv:149``, ``!rst_n`` inverted in a store entry gate's enable: the gate then opens in every cycle
+  outside reset and stays shut in reset. The entry registers are opened again before they are read, so only power and
+  the reset of unread entries change. The store unit bench catches it, because the gate then gives edges in idle
+  cycles.
+- ``rtl/cbe_nc.sv:883``, a deferred entry's own load condition stuck at 1: the entry then also loads blocks of its
+  position that are not deferred, whenever its gate is open. Sign-off's proof did not decide it, and no bench catches
+  it. It needs a case in which an entry still waits for its outside count when a later block of the same position
+  arrives, if the design allows that; it is listed as a miss.
+
+Two mutants in gate enables (``test_enable`` stuck at 1 on a winner gate, and ``block_in`` stuck at 1 in a winner
+gate's enable) were proved to change no output. Coverage of lines stays at 99.7% at 1.125 GHz (100% at 1.2 GHz), and
+of branches fell from 98.7% to 95.8% (99.2% to 96.4%), the new misses being else arms of the gated registers' load
+conditions that the gates now make unreachable in the cycles when the registers are clocked.
+
+The four lines of the input stage's skid buffer that the top bench does not reach at 888.8 ps (``port_q <= skid_q``
+and ``skid_q <= beat_d``) have a case in the input unit bench (``input_skid`` and ``input_skid_lanes3``): BIST holds
+the input register for one to eight cycles while ready is high, so that the skid entry fills, holds and drains, and
+assertions on the ports and the two registers check each step. It passes in both simulators and fails on three
+faulted copies of the input stage. Sign-off's coverage reads the top bench only, so its figure does not change.
