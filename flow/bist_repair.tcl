@@ -21,7 +21,10 @@ proc repair_bist_setup { order stage } {
     }
   }
 
-  repair_timing_helper -setup -sequence vt_swap,sizeup,swap -skip_buffer_removal -skip_size_down
+  # The pass has a few tens of endpoints to mend, and BIST_REPAIR_ARGS keeps it to the cells of their paths. Sizing
+  # every cell together there had swapped about 1,000 cells to SLVT on the release 1.4 layout (r43).
+  repair_timing_helper -setup -sequence vt_swap,sizeup,swap -skip_buffer_removal -skip_size_down \
+    {*}$::env(BIST_REPAIR_ARGS)
   report_vt_share $order "$stage: BIST setup repair"
   unset_case_analysis [get_pins -of_objects [get_cells u_mbist.busy_q*] -filter "direction == output"]
   read_sdc $::env(FLOW_SDC)

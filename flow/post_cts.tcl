@@ -16,10 +16,10 @@ foreach entry $::sram_gate_clocks {
   lassign $entry gate_name net_name
   set net [$block findNet $net_name]
   if { $net == "NULL" } {
-    utl::error FLW 944 "the tap net $net_name of $gate_name did not survive the tree"
+    utl::error FLW 947 "the tap net $net_name of $gate_name did not survive the tree"
   }
   [[$block findInst $gate_name] findITerm CLK] connect $net
-  utl::info FLW 945 "$gate_name clocked from $net_name"
+  utl::info FLW 948 "$gate_name clocked from $net_name"
 }
 
 # TIMING AFTER THE TREE
