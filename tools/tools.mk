@@ -16,6 +16,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 # scan-in pins that already met their 5 ps.
 export SCAN_HOLD_ARGS = -hold_missed_only
 
+# The BIST-mode setup pass (flow/bist_repair.tcl) changes only the cells on the paths that it mends. Without the
+# option the layout tool sizes every cell together for slack and area.
+export BIST_REPAIR_ARGS = -few_cells
+
 TOOLS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 RTL_FILES  ?= $(addprefix $(TOOLS_ROOT)/,$(shell python3 -c 'import json; print(*json.load(open("$(TOOLS_ROOT)/design.json"))["files"])'))
 SYNTH_DIR  := $(TOOLS_ROOT)/build/synth
