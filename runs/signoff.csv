@@ -3,33 +3,33 @@ cbe,bench_decision_cycles,13
 cbe,bench_mb_cycles,210
 cbe,bench_virus_from_ns,2377
 cbe,bench_virus_to_ns,40150
-cbe,cell_area_um2,6391.03
+cbe,cell_area_um2,6379.87
 cbe,core_area_um2,24513.1
 cbe,die_area_um2,26244
 cbe,excepted_endpoints,327
 cbe,exceptions,12
-cbe,hold_slack_ns,0.006914
+cbe,hold_slack_ns,0.004813
 cbe,max_delays_ns,0.8888
 cbe,period_ns,0.8888
-cbe,power_mw,36.0463
-cbe,setup_slack_ns,0.080165
+cbe,power_mw,35.8683
+cbe,setup_slack_ns,0.070718
 cbe,synth_cells,36472
 cbe,timed_endpoints,52307
-cbe,wire_length_um,381925
+cbe,wire_length_um,383495
 cbe_1200,bench_decision_cycles,13
 cbe_1200,bench_mb_cycles,211
 cbe_1200,bench_virus_from_ns,2377
 cbe_1200,bench_virus_to_ns,37834
-cbe_1200,cell_area_um2,6391.03
+cbe_1200,cell_area_um2,6379.87
 cbe_1200,core_area_um2,24513.1
 cbe_1200,die_area_um2,26244
 cbe_1200,excepted_endpoints,327
 cbe_1200,exceptions,12
-cbe_1200,hold_slack_ns,0.006914
+cbe_1200,hold_slack_ns,0.004813
 cbe_1200,max_delays_ns,0.8333
 cbe_1200,period_ns,0.8333
-cbe_1200,power_mw,38.1738
-cbe_1200,setup_slack_ns,0.024665
+cbe_1200,power_mw,37.9857
+cbe_1200,setup_slack_ns,0.015218
 cbe_1200,synth_cells,36472
 cbe_1200,timed_endpoints,52307
-cbe_1200,wire_length_um,381925
+cbe_1200,wire_length_um,383495
