@@ -8,8 +8,8 @@ and on ``reg_clk`` at 200 MHz, and it is fed
 from VDD and VSS bumps directly above it. These notes give what the top level needs to place, feed, clock, time and
 test it. The behaviour at the ports is specified in the interface note and the design in the plan.
 
-Every figure names the run it comes from. The release 1.4 layout is run r43, built by a clean ``make signoff`` from
-commit ``8d2278a`` and signed off at both grades (record ``release14``). The release 1.3 layout is run r31, built by a
+Every figure names the run it comes from. The release 1.4 layout is run r45, built by a clean ``make signoff`` from
+commit ``0d9f01b`` and signed off at both grades (record ``release14``). The release 1.3 layout is run r31, built by a
 clean ``make signoff`` from commit ``9cf4ce5`` and signed off at both grades (record ``release13``); its hand-off
 views are written "r33 views".
 Figures that name r17 are release 1.0's: r17 was built by a clean ``make signoff`` from commit ``2a3cbe1`` (record
@@ -26,7 +26,7 @@ are clocked from their slice's tap. For the top it changes the following:
 - Function, ports, register map, ``ID`` (0x43424503) and every port's cycle behaviour are release 1.3's, and the
   interface note is unchanged. The decision takes 13 cycles and a BIST run 17,923 cycles.
 - The abstract, ports, pin shapes, pin order, outline, SRAM places and supply mesh are release 1.0's.
-- Power at TT from sign-off (r43), against release 1.3's r31:
+- Power at TT from sign-off (r45; the typical run on r44's build of the same DEF), against release 1.3's r31 and r36:
 
   .. list-table::
      :header-rows: 1
@@ -35,22 +35,22 @@ are clocked from their slice's tap. For the top it changes the following:
        - 1.125 GHz
        - 1.2 GHz
      * - Virus run
-       - 36.05 mW (42.17)
-       - 38.17 mW (44.70)
+       - 35.87 mW (42.17)
+       - 37.99 mW (44.70)
      * - Typical run (the bench's ``stalls`` run)
-       - 15.98 mW (22.87)
-       - 17.50 mW (24.78)
+       - 15.90 mW (22.87)
+       - 17.42 mW (24.78)
 
-  The static drop on the virus run is 0.91% on VDD and 0.79% on VSS at 1.125 GHz and 0.97% and 0.84% at 1.2 GHz,
-  against 2.4%. Leakage is 1.33 mW at TT and 1.54 mW at SS, of which the SRAMs' typical view gives 1.29 mW.
-- The mean clock arrival at the port registers is later: 295.6 ps at SS, 208.5 ps at TT and 160.6 ps at FF, against
+  The static drop on the virus run is 0.91% on VDD and 0.78% on VSS at 1.125 GHz and 0.96% and 0.83% at 1.2 GHz,
+  against 2.4%. Leakage is 1.32 mW at TT and 1.47 mW at SS, of which the SRAMs' typical view gives 1.29 mW.
+- The mean clock arrival at the port registers is later: 295.5 ps at SS, 208.8 ps at TT and 161.1 ps at FF, against
   272.5, 193.7 and 150.2 ps in release 1.3 (sign-off ``clocks``). The port budgets count from that mean, so a top
-  balanced to release 1.3 must bring ``clk`` to the block's pin about 23 ps earlier at SS (10 ps at FF), or take the
-  difference out of the port slack. The port registers stay within 10.5 ps of the mean at SS and 9.5 ps at FF.
+  balanced to release 1.3 must bring ``clk`` to the block's pin about 23 ps earlier at SS (11 ps at FF), or take the
+  difference out of the port slack. The port registers stay within 11.3 ps of the mean at SS and 10.0 ps at FF.
 - The clock gates take ``test_scan_en`` as their test enable, so every register shifts in ``shift`` as before. The
   chains keep their lengths and polarities, but the layout is new and the flops' order along each chain is new again
   (``scan_chains.txt`` in the flow's results).
-- Hold inside the block is thinner: +6.9 ps at FF on a scan-in pin (release 1.3: +17.4 ps). A top that times the
+- Hold inside the block is thinner: +4.8 ps at FF on a scan-in pin (release 1.3: +17.4 ps). A top that times the
   block flat should leave the few picoseconds that flat timing reads worse inside a block.
 - In ``mbist`` the units' new gates stay closed, since the units are idle, and BIST's gate and the SRAM gates run as
   in release 1.3.

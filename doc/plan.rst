@@ -889,10 +889,10 @@ Skipping the SRAM write of an all-zero word, with a flag in its place, is held i
 Outcome
 ~~~~~~~
 
-The gates met both targets at both grades in the first layout that carried them (runs r40 to r43, record
-``release14``). From the clean sign-off of r43, the virus run draws 38.17 mW at 1.2 GHz and 36.05 mW at 1.125 GHz,
-14.6% and 14.5% below release 1.3, and the typical run 17.50 and 15.98 mW, 29.4% and 30.1% below. The savings came out
-as follows at 1.2 GHz on the virus run:
+The gates met both targets at both grades in the first layout that carried them (runs r40 to r45, record
+``release14``). From the clean sign-off of the release layout (r45), the virus run draws 37.99 mW at 1.2 GHz and
+35.87 mW at 1.125 GHz, 15.0% and 14.9% below release 1.3, and the typical run 17.42 and 15.90 mW, 29.7% and 30.5%
+below. The savings came out as follows at 1.2 GHz on the virus run:
 
 - the clock gates took 6.4 mW, 4.8 in the flops and 2.4 in the clock buffers behind closed gates, less 0.5 mW of hold
   buffers that the skew of the gated branches needs; on the typical run they took 7.3 mW;
@@ -900,11 +900,13 @@ as follows at 1.2 GHz on the virus run:
   from +16.9 to +104.6 ps, but the tree builder spent the 1.65 mW of hold buffers that went on 170 more clock
   buffers, so this step alone saved nothing;
 - the scan-in pass took the scan-in hold buffers from 1,448 to 740 (0.14 to 0.07 mW);
-- power recovery by sizing saved 0.16 mW on release 1.3's RTL and found nothing to give back on the gated RTL.
+- power recovery by sizing saved 0.16 mW on release 1.3's RTL and found nothing to give back on the gated RTL;
+- keeping the flow's BIST-mode setup pass to the cells of the paths it mends took the SLVT share from 7.1% back to
+  3.9% and saved 0.19 mW.
 
 No data-path change was made, so the pipeline, every unit's function and the interface note stand, and the plan's
-review takes no new pass. The SLVT share rose from 5.1% to 7.1% and the hold at FF fell from +17.4 to +6.9 ps; the
-record gives both.
+review takes no new pass. Recovery spent 1.7 ps of setup at both grades and 12.6 ps of hold at FF (+4.8 ps left, on
+a scan-in pin); the record gives both.
 
 Reference model and test vectors
 --------------------------------

@@ -1,4 +1,4 @@
-release14: release 1.4, power recovery at both grades (r36 to r43)
+release14: release 1.4, power recovery at both grades (r36 to r47)
 ==================================================================
 
 Release 1.4 cuts the block's power at its causes and keeps the function, ports, register map, ``ID``, abstract,
@@ -159,26 +159,99 @@ What failed
   the pins then (plan).
 - No data-path saving was made, so the SRAMs (15.8 mW of the virus run) are as in release 1.3.
 
-Clean sign-off of both grades (r43)
------------------------------------
+Clean sign-off of the first candidate (r43)
+-------------------------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ``8d2278a`` took 25 minutes. It rebuilt r42's layout
-(the same DEF, sha256 ``6744593d07c57ea3...``), passed every project check and gave, side by side at six threads each:
+(the same DEF, sha256 ``6744593d07c57ea3...``), passed every project check and gave ``SIGNOFF PASS`` for ``cbe`` and
+``cbe_1200``, 29 checks each, with the virus run at 36.05 and 38.17 mW and the power goals met. Its SLVT share,
+7.1% against release 1.3's 5.1%, led to r44.
+
+SLVT share by repair step (r43, r44)
+------------------------------------
+
+.. code-block:: text
+
+   step                                           cells   SLVT  share  added
+   synthesis                                      36472   1528   4.2%  +1528
+   global placement                               40476   1904   4.7%   +376
+   placement: resized and legalized               40730   2007   4.9%   +103
+   clock tree: setup and hold repair              42591   2349   5.5%   +342
+   clock tree: BIST setup repair                  42591   2470   5.8%   +121
+   clock tree: hold repair                        42594   2470   5.8%     +0
+   global route: repair                           43072   2096   4.9%   -374
+   global route: power recovery                   43072   2096   4.9%     +0
+   global route: BIST setup repair                43072   3077   7.1%   +981
+   global route: hold repair                      43228   3075   7.1%     -2
+   final layout                                   43228   3075   7.1%     +0
+
+On release 1.3 (r30) the repair after global routing took the share down to 2.6% and the BIST pass back to 5.1%. On
+r43 that repair only took it to 4.9%, and the BIST pass added about as much as before (981 cells against 1,128).
+Against r30 the final SLVT cells grew in u_decide (372 to 660), u_store (112 to 333) and the repair buffers (350 to
+530). These paths were not traced. The store's part is most likely BIST's write data into the SRAM pins, which lost
+about 100 ps to the SRAMs' earlier clock, and u_decide holds most of the new gates' enables, which must arrive before
+a gate that is clocked up to 150 ps ahead of the registers.
+
+The BIST pass after global routing mended 41 endpoints by resizing 2,362 cells, because the layout tool's repair
+sizes every cell together for slack and area (tools notes, section Layout). The pass now keeps to the cells of the
+paths that it mends (``BIST_REPAIR_ARGS``). r44 is r43's layout rebuilt with that, judged by sign-off's ``slack`` and
+``power`` at both grades:
+
+.. code-block:: text
+
+   step                                           cells   SLVT  share  added
+   clock tree: setup and hold repair              42591   2349   5.5%   +342
+   clock tree: BIST setup repair                  42591   2349   5.5%     +0
+   global route: repair                           43084   1550   3.6%   -799
+   global route: BIST setup repair                43084   1691   3.9%   +141
+   final layout                                   43257   1691   3.9%     +0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - r43
+     - r44
+   * - SLVT share
+     - 7.1%
+     - 3.9%
+   * - Virus power, 1.125 and 1.2 GHz
+     - 36.05 and 38.17 mW
+     - 35.87 and 37.99 mW
+   * - Setup, 1.125 and 1.2 GHz
+     - +80.2 and +24.7 ps
+     - +70.7 and +15.2 ps
+   * - Hold at FF
+     - +6.9 ps
+     - +4.8 ps
+
+The pass after the clock tree now gives up on its 43 endpoints (the tool's RSZ-0062) and leaves them to the pass
+after global routing, which mended 89 endpoints with 221 cells. The share fell below release 1.3's 5.1%, and the
+fewer fast cells gave 0.19 mW back, for 9.5 ps of setup at 1.2 GHz, now 1.7 ps below release 1.3's, and 2.1 ps of
+hold. The release takes r44's flow.
+
+Clean sign-off of the release layout (r45)
+------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of ``0d9f01b`` took 33 minutes beside other runs. It
+rebuilt r44's layout (the same DEF, sha256 ``f594b82f391643ee...``), passed every project check and gave, side by
+side at six threads each:
 
 .. code-block:: text
 
    SIGNOFF PASS cbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
    SIGNOFF PASS cbe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-Both configurations now hold their power target as a goal on ``power_mw`` (37.9 mW at 1.125 GHz, 40.2 mW at
-1.2 GHz), and ``goals`` passed 4 of 4 at each grade. ``make typical`` on the same layout gave the typical run at both
-grades against its own goals (18.29 and 19.82 mW), which passed too. The slowest checks, ``clocks`` and
+Both configurations hold their power target as a goal on ``power_mw`` (37.9 mW at 1.125 GHz, 40.2 mW at 1.2 GHz),
+and ``goals`` passed 4 of 4 at each grade. ``make typical`` on the same layout (r44's build) gave the typical run at
+both grades against its own goals (18.29 and 19.82 mW), which passed too. The slowest checks, ``clocks`` and
 ``constrained``, took about 20 minutes each.
 
 Power on both workloads
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's power check at TT, release 1.3 from r31 (virus) and r36 (typical), release 1.4 from r43:
+Sign-off's power check at TT, release 1.3 from r31 (virus) and r36 (typical), release 1.4 from r45 (virus) and r44's
+build of the same DEF (typical):
 
 .. list-table::
    :header-rows: 1
@@ -190,24 +263,24 @@ Sign-off's power check at TT, release 1.3 from r31 (virus) and r36 (typical), re
      - Energy a macroblock, 1.3 and 1.4
    * - Virus, 1.2 GHz (``cbe_1200``)
      - 44.70 mW
-     - 38.17 mW
-     - -14.6%
-     - 8.46 and 7.23 nJ
+     - 37.99 mW
+     - -15.0%
+     - 8.46 and 7.19 nJ
    * - Virus, 1.125 GHz (``cbe``)
      - 42.17 mW
-     - 36.05 mW
-     - -14.5%
-     - 8.47 and 7.24 nJ
+     - 35.87 mW
+     - -14.9%
+     - 8.47 and 7.21 nJ
    * - Typical, 1.2 GHz (``cbe_1200_typical``)
      - 24.78 mW
-     - 17.50 mW
-     - -29.4%
-     - 7.46 and 5.27 nJ
+     - 17.42 mW
+     - -29.7%
+     - 7.46 and 5.24 nJ
    * - Typical, 1.125 GHz (``cbe_typical``)
      - 22.87 mW
-     - 15.98 mW
-     - -30.1%
-     - 7.08 and 4.95 nJ
+     - 15.90 mW
+     - -30.5%
+     - 7.08 and 4.92 nJ
 
 The energy is the check's ``workload_energy_nj`` over the run's decided macroblocks (200 in the virus run, 44 in the
 typical run), so it includes idle and drain cycles. By group at 1.2 GHz, in mW:
@@ -237,24 +310,24 @@ typical run), so it includes idle and drain cycles. By group at 1.2 GHz, in mW:
      - 2.54
    * - Repair buffers
      - 3.27
-     - 3.42
+     - 3.32
      - 1.24
-     - 1.28
+     - 1.23
    * - Hold buffers
      - 1.91
-     - 0.78
+     - 0.81
      - 0.27
-     - 0.25
+     - 0.26
    * - Port buffers and other logic
      - 5.60
-     - 6.04
+     - 5.92
      - 1.36
-     - 1.43
+     - 1.39
    * - Total
      - 44.70
-     - 38.17
+     - 37.99
      - 24.78
-     - 17.50
+     - 17.42
 
 The SRAMs draw 0.37 mW more on the virus run, all of it switching power of the nets that they drive (their read
 data); this was not examined further. Each saving at the step that decided it:
@@ -278,6 +351,10 @@ data); this was not examined further. Each saving at the step that decided it:
      - r39 to r42
      - -6.37 mW
      - -7.28 mW against r36
+   * - BIST pass kept to its own paths
+     - r43 to r44
+     - -0.19 mW
+     - -0.08 mW
    * - Scan-in hold buffers and the clock tree
      - within the rows above
      - counted there
@@ -291,7 +368,7 @@ Flops and buffers
 
    * - Cells, from the final netlist
      - Release 1.3 (r35)
-     - Release 1.4 (r43)
+     - Release 1.4 (r45)
    * - Flops on ``clk`` behind clock gates
      - 2,889 of 8,244 (35.0%)
      - 7,476 of 8,244 (90.7%)
@@ -306,10 +383,10 @@ Flops and buffers
      - 515
    * - Hold buffers: on SRAM pins, on scan-in pins, other
      - 708, 1,448, 1,755
-     - 0, 740, 1,292
+     - 0, 754, 1,319
    * - Repair buffers
      - 3,262
-     - 3,248
+     - 3,247
 
 The 108 other free-running flops are the 40 spare flops, 64 of the register file's and the four of two reset
 synchronizers on ``clk``. The 541 of u_nc are its tag stages (427), the block decode and the outputs of the resolver.
@@ -317,7 +394,7 @@ synchronizers on ``clk``. The 541 of u_nc are its tag stages (427), the block de
 Slack, drop, leakage and the other targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Worst slack from sign-off's tables in ps; release 1.3 from r31:
+Worst slack from sign-off's tables in ps; release 1.3 from r31, release 1.4 from r45:
 
 .. list-table::
    :header-rows: 1
@@ -326,65 +403,42 @@ Worst slack from sign-off's tables in ps; release 1.3 from r31:
      - 1.125 GHz, 1.3 / 1.4
      - 1.2 GHz, 1.3 / 1.4
    * - ``func`` setup (SS)
-     - +72.4 / +80.2
-     - +16.9 / +24.7
+     - +72.4 / +70.7
+     - +16.9 / +15.2
    * - ``mbist`` setup (SS)
-     - +78.0 / +80.2
-     - +22.5 / +24.7
+     - +78.0 / +70.7
+     - +22.5 / +15.2
    * - ``shift`` setup (SS)
-     - +658.3 / +647.4
-     - +602.8 / +591.9
+     - +658.3 / +651.9
+     - +602.8 / +596.4
    * - Hold at FF, every mode
-     - +17.4 / +6.9
-     - +17.4 / +6.9
+     - +17.4 / +4.8
+     - +17.4 / +4.8
    * - Hold at SS, every mode
-     - +31.4 / +19.7
-     - +31.4 / +19.7
+     - +31.4 / +11.5
+     - +31.4 / +11.5
 
-The worst setup path at both grades is now the lambda product in u_decide (``length_lambda_q`` to
-``product_high_q``), and the store's write data into bank 3, release 1.3's worst path at 1.2 GHz, keeps +104.6 ps
-(r42, ``scripts/path_detail.tcl``) with its SRAM clocked 105 ps ahead of its launching register. The worst hold at FF
-is a scan-in pin in u_nc's tag stages (+6.9 ps): recovery spent 10.5 ps of hold on the scan-in pins, whose own
-margin in the flow is now 10 ps.
+Recovery spent 1.7 ps of setup at both grades (7.3 ps in ``mbist``) and 12.6 ps of hold at FF. The worst setup path
+at both grades is now a south input into the input register (``in_blk[1]`` to ``u_input.port_q[69]``), which stands
+behind its gate. The store's write data into bank 3, release 1.3's worst path at 1.2 GHz, kept +104.6 ps on r42
+(``scripts/path_detail.tcl``) with its SRAM clocked 105 ps ahead of its launching register. The worst hold at FF is a
+scan-in pin of the store's write buffer (``u_input.port_q[224]`` to ``u_store.buffer_q[415]``, +4.8 ps), whose own
+margin in the flow is 10 ps.
 
-- Static drop at 1.2 GHz: VDD 0.97% (6.79 mV) and VSS 0.84% (5.89 mV), against 1.07% and 0.81% in release 1.3; at
-  1.125 GHz 0.91% and 0.79% against 1.01% and 0.76%. The worst VSS point moved to the root of the input register's
-  gated tree (``clkbuf_0_u_input__0425_``), and VSS rose by 0.03 points of the 2.4% limit at both grades.
-- Leakage of the final netlist (``make leakage``, report only): 1.544 mW at SS and 1.310 mW at FF, of which the SRAMs'
-  typical view gives 1.289 mW at both; release 1.3's netlist gives 1.516 and 1.308 mW. At TT it is 1.328 mW.
-- Utilization: 53.68% after global placement (release 1.3: 53.58%) and 55.07% after layout (55.42%).
+- Static drop at 1.2 GHz: VDD 0.96% (6.75 mV) and VSS 0.83% (5.83 mV), against 1.07% and 0.81% in release 1.3; at
+  1.125 GHz 0.91% and 0.78% against 1.01% and 0.76%. The worst VSS point moved to the root of the input register's
+  gated tree (``clkbuf_0_u_input__0425_``), and VSS rose by 0.02 points of the 2.4% limit at both grades.
+- Leakage of the final netlist (``make leakage``, report only): 1.473 mW at SS and 1.303 mW at FF, of which the SRAMs'
+  typical view gives 1.289 mW at both; release 1.3's netlist gives 1.516 and 1.308 mW. At TT it is 1.315 mW.
+- Utilization: 53.68% after global placement (release 1.3: 53.58%) and 55.02% after layout (55.42%).
 - Throughput and latency: 210 cycles a macroblock at 1.125 GHz and 211 at 1.2 GHz, and the decision at edge 13, as in
   release 1.3.
-- SLVT share: 7.1% against release 1.3's 5.1%, within the 35% limit but higher (below).
+- SLVT share: 3.9% against release 1.3's 5.1%.
+- Mean clock arrival at the port registers: 295.5 ps at SS, 208.8 ps at TT and 161.1 ps at FF, against 272.5, 193.7
+  and 150.2 ps in release 1.3 (sign-off ``clocks``), with the port registers within 11.3 ps of the mean.
 
-SLVT share by repair step (r43)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. code-block:: text
-
-   step                                           cells   SLVT  share  added
-   synthesis                                      36472   1528   4.2%  +1528
-   global placement                               40476   1904   4.7%   +376
-   placement: resized and legalized               40730   2007   4.9%   +103
-   clock tree: setup and hold repair              42591   2349   5.5%   +342
-   clock tree: BIST setup repair                  42591   2470   5.8%   +121
-   clock tree: hold repair                        42594   2470   5.8%     +0
-   global route: repair                           43072   2096   4.9%   -374
-   global route: power recovery                   43072   2096   4.9%     +0
-   global route: BIST setup repair                43072   3077   7.1%   +981
-   global route: hold repair                      43228   3075   7.1%     -2
-   final layout                                   43228   3075   7.1%     +0
-
-On release 1.3 (r30) the repair after global routing took the share down to 2.6% and the BIST pass back to 5.1%. On
-r43 that repair only took it to 4.9%, and the BIST pass added about as much as before (981 cells against 1,128).
-Against r30 the final SLVT cells grew in u_decide (372 to 660), u_store (112 to 333) and the repair buffers (350 to
-530). These paths were not traced. The store's part is most likely BIST's write data into the SRAM pins, which lost
-about 100 ps to the SRAMs' earlier clock, and u_decide holds most of the new gates' enables, which must arrive before
-a gate that is clocked up to 150 ps ahead of the registers. The share barely moves the power (the cells' leakage at
-TT is 0.04 mW), and no attempt was made to bring it back, so it stands as an open item.
-
-Mutants and coverage (r43)
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Mutants and coverage (r45)
+--------------------------
 
 Sign-off's mutants caught 29 of 30 over all modules and 18 of 20 in control logic at both grades (release 1.3: 30 of
 30 and 19 of 20), one of each proved equivalent and replaced. The survivors:

@@ -442,3 +442,21 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 53.68% placed, 55.07% final
      - ``release14``
+   * - r44, r43 with the BIST-mode setup pass kept to the cells of the paths it mends
+     - final, sign-off ``slack,power`` at both grades: 35.87 and 37.99 mW, SLVT 3.9%; typical run at both grades
+     - +70.7 at 888.8 ps, +15.2 at 833.3 ps (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 53.68% placed, 55.02% final
+     - ``release14``
+   * - r45, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``0d9f01b`` (release 1.4, DEF as r44)
+     - final, SIGNOFF PASS for ``cbe`` and ``cbe_1200``, every project check passing
+     - +70.7 at 888.8 ps, +15.2 at 833.3 ps (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 53.68% placed, 55.02% final
+     - ``release14``

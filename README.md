@@ -19,37 +19,37 @@ the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-All figures are from run r43, the `make signoff SIGNOFF_FLAGS=--record` run from a clean checkout of commit
-`8d2278a`, unless the last column names another run. Its verdicts are **SIGNOFF PASS** for `cbe` (1.125 GHz) and for
+All figures are from run r45, the `make signoff SIGNOFF_FLAGS=--record` run from a clean checkout of commit
+`0d9f01b`, unless the last column names another run. Its verdicts are **SIGNOFF PASS** for `cbe` (1.125 GHz) and for
 `cbe_1200` (1.2 GHz), and every project check passed. The figures of both are recorded in `runs/signoff.csv` and
 described in [runs/release14.rst](runs/release14.rst), which also compares them with release 1.3.
 
 | Target | Specification | 1.125 GHz, `cbe` | 1.2 GHz, `cbe_1200` | Run |
 |---|---|---|---|---|
-| Power, virus run | at least 10% below release 1.3 (42.17 mW and 44.70 mW at TT), held as a `power_mw` goal | 36.05 mW, -14.5%; 7.24 nJ a macroblock | 38.17 mW, -14.6%; 7.23 nJ a macroblock | r43, sign-off `power`, `goals` |
-| Power, typical run (`test=stalls`) | at least 20% below release 1.3 on the same run (22.87 mW and 24.78 mW, r36), held as a goal | 15.98 mW, -30.1%; 4.95 nJ a macroblock | 17.50 mW, -29.4%; 5.27 nJ a macroblock | r43 layout, `make typical` |
-| Core clock | 888.8 ps or 833.3 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup +80.2 ps in `func` and `mbist` (release 1.3: +72.4 and +78.0 ps) | setup +24.7 ps in `func` and `mbist` (+16.9 and +22.5 ps) | r43, sign-off `slack` |
-| Hold | at SS and FF, 8 ps uncertainty | +6.9 ps (FF), +19.7 ps (SS) in every mode (release 1.3: +17.4 and +31.4 ps) | the same | r43, sign-off `slack` |
-| Register clock | 200 MHz, asynchronous | met; crossings listed and checked | the same | r43, sign-off `slack`, `crossings` |
-| Scan shift | 100 MHz | setup +647.4 ps, hold +6.9 ps; every chain shifts | setup +591.9 ps, hold +6.9 ps | r43, sign-off `slack`, `make scan-shift` |
-| Port budgets | south in 356 ps, north out 400 ps, register port 2.5 ns, in ps at both grades | met, counted from the mean clock arrival | met | r43, sign-off `sdc`, `slack` |
-| SLVT share | at most 35% of instances; release 1.3's 5.1% to stay | 7.1%, traced step by step (open item) | the same layout | r43, `make slvt-share`, `scripts/vt_trace.py` |
-| Utilization | 53% | 53.68% after global placement with scan flops and spare cells; 55.07% after layout (release 1.3: 53.58% and 55.42%) | the same layout | r43, `make check_floorplan` and the flow's final report |
-| Outline | 4:1, fixed at RTL freeze; die at most 26,244 um2 | die 324.00 x 81.00 um (26,244 um2), core 319.68 x 76.68 um, as release 1.0 | the same | r43, sign-off `goals`; `make frame` |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signal wire on M2 to M7 only; V7 to M9 as release 1.0 | the same | r43, sign-off `routing`; `make frame` |
-| Static IR drop | 3% at 1.25 x virus power, so 2.4% at the virus power | VDD 0.91%, VSS 0.79% at 36.05 mW | VDD 0.97%, VSS 0.84% at 38.17 mW | r43, sign-off `ir`, `power` |
-| Decision latency | at most 14 cycles after the last beat | 13 (11.6 ns) | 13 (10.8 ns) | r43, bench `sustained` |
-| Throughput | 8 candidates in 224 cycles | 210 cycles a macroblock, 5.36 M macroblocks/s | 211 cycles, 5.69 M macroblocks/s | r43, bench `sustained` |
+| Power, virus run | at least 10% below release 1.3 (42.17 mW and 44.70 mW at TT), held as a `power_mw` goal | 35.87 mW, -14.9%; 7.21 nJ a macroblock | 37.99 mW, -15.0%; 7.19 nJ a macroblock | r45, sign-off `power`, `goals` |
+| Power, typical run (`test=stalls`) | at least 20% below release 1.3 on the same run (22.87 mW and 24.78 mW, r36), held as a goal | 15.90 mW, -30.5%; 4.92 nJ a macroblock | 17.42 mW, -29.7%; 5.24 nJ a macroblock | r44 build of the r45 layout, `make typical` |
+| Core clock | 888.8 ps or 833.3 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup +70.7 ps in `func` and `mbist` (release 1.3: +72.4 and +78.0 ps) | setup +15.2 ps in `func` and `mbist` (+16.9 and +22.5 ps) | r45, sign-off `slack` |
+| Hold | at SS and FF, 8 ps uncertainty | +4.8 ps (FF), +11.5 ps (SS) in every mode (release 1.3: +17.4 and +31.4 ps) | the same | r45, sign-off `slack` |
+| Register clock | 200 MHz, asynchronous | met; crossings listed and checked | the same | r45, sign-off `slack`, `crossings` |
+| Scan shift | 100 MHz | setup +651.9 ps, hold +4.8 ps; every chain shifts | setup +596.4 ps, hold +4.8 ps | r45, sign-off `slack`, `make scan-shift` |
+| Port budgets | south in 356 ps, north out 400 ps, register port 2.5 ns, in ps at both grades | met, counted from the mean clock arrival | met | r45, sign-off `sdc`, `slack` |
+| SLVT share | at most 35% of instances; release 1.3's 5.1% to stay | 3.9%, traced step by step | the same layout | r45, `make slvt-share`, `scripts/vt_trace.py` |
+| Utilization | 53% | 53.68% after global placement with scan flops and spare cells; 55.02% after layout (release 1.3: 53.58% and 55.42%) | the same layout | r45, `make check_floorplan` and the flow's final report |
+| Outline | 4:1, fixed at RTL freeze; die at most 26,244 um2 | die 324.00 x 81.00 um (26,244 um2), core 319.68 x 76.68 um, as release 1.0 | the same | r45, sign-off `goals`; `make frame` |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signal wire on M2 to M7 only; V7 to M9 as release 1.0 | the same | r45, sign-off `routing`; `make frame` |
+| Static IR drop | 3% at 1.25 x virus power, so 2.4% at the virus power | VDD 0.91%, VSS 0.78% at 35.87 mW | VDD 0.96%, VSS 0.83% at 37.99 mW | r45, sign-off `ir`, `power` |
+| Decision latency | at most 14 cycles after the last beat | 13 (11.6 ns) | 13 (10.8 ns) | r45, bench `sustained` |
+| Throughput | 8 candidates in 224 cycles | 210 cycles a macroblock, 5.36 M macroblocks/s | 211 cycles, 5.69 M macroblocks/s | r45, bench `sustained` |
 | Throughput at `LANES` = 3 | lanes/4 of the rate, so at most 298 cycles | 280 cycles a macroblock, decision within 14 | not run at 1.2 GHz | `make lanes3` (`sustained`) in `make test` |
-| Size | about 50,000 cells, ten 256x64 SRAMs | 36,472 cells after synthesis (8,260 registers, 139 clock gates), 43,228 placed cells; ten SRAMs | the same | r43, sign-off `size`, `placement` |
-| Verification | self-checking bench, coverage, mutants | 12 of 12 runs pass on the RTL and on both netlists; lines 99.7%, branches 95.8% (release 1.3: 98.7%); mutants 29 of 30 and 18 of 20 | the same runs at 1.2 GHz; lines 100%, branches 96.4%; mutants 29 of 30 and 18 of 20 | r43, sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| BIST | passes in simulation on the final netlist; finds intra-word coupling | as release 1.3; 17,923 cycles a run (15.93 us) | 14.94 us a run | r43, sign-off `gatesim`, `faults` |
-| Equivalence | final netlist equal to the RTL; release 1.4's RTL equal to release 1.3's | proved register by register; the RTL against release 1.3's with each clock gate read as its enable (8,278 registers) | the same netlist | r43, sign-off `rtl`, `equiv`; `make equivalence-release13` |
-| Spare cells | for metal-only fixes | 20 groups, 420 cells with 40 SDFH flops, off the chains, none used | the same | r43, `make check_floorplan` |
+| Size | about 50,000 cells, ten 256x64 SRAMs | 36,472 cells after synthesis (8,260 registers, 139 clock gates), 43,257 placed cells; ten SRAMs | the same | r45, sign-off `size`, `placement` |
+| Verification | self-checking bench, coverage, mutants | 12 of 12 runs pass on the RTL and on both netlists; lines 99.7%, branches 95.8% (release 1.3: 98.7%); mutants 29 of 30 and 18 of 20 | the same runs at 1.2 GHz; lines 100%, branches 96.4%; mutants 29 of 30 and 18 of 20 | r45, sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| BIST | passes in simulation on the final netlist; finds intra-word coupling | as release 1.3; 17,923 cycles a run (15.93 us) | 14.94 us a run | r45, sign-off `gatesim`, `faults` |
+| Equivalence | final netlist equal to the RTL; release 1.4's RTL equal to release 1.3's | proved register by register; the RTL against release 1.3's with each clock gate read as its enable (8,278 registers) | the same netlist | r45, sign-off `rtl`, `equiv`; `make equivalence-release13` |
+| Spare cells | for metal-only fixes | 20 groups, 420 cells with 40 SDFH flops, off the chains, none used | the same | r45, `make check_floorplan` |
 | Frame of release 1.0 | same die, pins, pin order, SRAM places, grid | see section Release 1.4 | one abstract for both | `make frame` |
 
-The drop maps of the power-virus run at 1.2 GHz on the release 1.4 layout are `doc/ir/ir_r43_1200_*.png`, drawn by
-the flow's `ir_map_signoff` target from r43 sign-off's own solution. The maps of earlier layouts are there too:
+The drop maps of the power-virus run at 1.2 GHz on the release 1.4 layout are `doc/ir/ir_r45_1200_*.png`, drawn by
+the flow's `ir_map_signoff` target from r45 sign-off's own solution. The maps of earlier layouts are there too:
 release 1.3 (`ir_r30_1200_*.png`), release 1.2 (`ir_r24_*.png`), before and after the grid fixes (`ir_before_*.png`, r12;
 `ir_after_*.png`, r14; records [runs/ir-before.rst](runs/ir-before.rst) and [runs/ir-after.rst](runs/ir-after.rst)),
 release 1.0 (`ir_final_*.png`, r17) and release 1.1 (`ir_eco1_*.png`, r19). The table of runs is
@@ -71,30 +71,33 @@ and the flops and buffers before and after.
   6.4 mW of the virus run and 7.3 mW of the typical run at 1.2 GHz.
 - Each SRAM's clock gate hangs on its slice's tap instead of the leaves, so the SRAM is clocked about 100 ps ahead of
   its registers: the 708 hold buffers on SRAM pins are gone, and release 1.3's worst path at 1.2 GHz (the store's
-  write data into bank 3) went from +16.9 to +104.6 ps.
+  write data into bank 3) went from +16.9 to +104.6 ps (r42).
 - Scan-in pins get a hold pass of their own at 10 ps, in place of the flow's 20 ps margin for long wires.
-- Power recovery by sizing after global routing found nothing to give back on the gated design.
+- Power recovery by sizing after global routing found nothing to give back on the gated design. The flow's BIST-mode
+  setup pass now changes only the cells of the paths it mends, which took the SLVT share from 7.1% to 3.9% (r43 to
+  r44).
 - No data-path change was made, so the pipeline, the units' functions and the interface note are release 1.3's.
 
 Runs on the release 1.4 layout:
 
-- `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `8d2278a` (run r43, 25 minutes) built the layout
-  (DEF sha256 `6744593d07c57ea3...`), passed every project check and gave
+- `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `0d9f01b` (run r45, 33 minutes) built the layout
+  (DEF sha256 `f594b82f391643ee...`), passed every project check and gave
   `SIGNOFF PASS cbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record` and
   `SIGNOFF PASS cbe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`. Each configuration
-  holds its virus target as a goal on `power_mw`. The commits after `8d2278a` change documents, records, the
+  holds its virus target as a goal on `power_mw`. The commits after `0d9f01b` change documents, records, the
   recorded figures, the layout picture and drop maps; no input of synthesis, of the layout or of sign-off changed.
-- `make typical` on that layout measured the typical run with `signoff/cbe_typical.toml` and
-  `signoff/cbe_1200_typical.toml`, each against its own goal: 15.98 mW and 17.50 mW, against release 1.3's 22.87 and
-  24.78 mW on its own layout (r36). `make leakage` gave 1.544 mW at SS and 1.310 mW at FF (release 1.3: 1.516 and
-  1.308 mW).
+  The first candidate, r43 from `8d2278a`, had passed too, with a 7.1% SLVT share.
+- `make typical` on the same layout (r44's build, the same DEF) measured the typical run with
+  `signoff/cbe_typical.toml` and `signoff/cbe_1200_typical.toml`, each against its own goal: 15.90 mW and 17.42 mW,
+  against release 1.3's 22.87 and 24.78 mW on its own layout (r36). `make leakage` gave 1.473 mW at SS and 1.303 mW
+  at FF (release 1.3: 1.516 and 1.308 mW).
 
 | Workload | Grade | Release 1.3 | Release 1.4 | Target | Run |
 |---|---|---|---|---|---|
-| virus | 1.125 GHz | 42.17 mW | 36.05 mW (-14.5%) | at most 37.9 mW | r31, r43 |
-| virus | 1.2 GHz | 44.70 mW | 38.17 mW (-14.6%) | at most 40.2 mW | r31, r43 |
-| typical (`stalls`) | 1.125 GHz | 22.87 mW | 15.98 mW (-30.1%) | at most 18.29 mW | r36, r43 layout |
-| typical (`stalls`) | 1.2 GHz | 24.78 mW | 17.50 mW (-29.4%) | at most 19.82 mW | r36, r43 layout |
+| virus | 1.125 GHz | 42.17 mW | 35.87 mW (-14.9%) | at most 37.9 mW | r31, r45 |
+| virus | 1.2 GHz | 44.70 mW | 37.99 mW (-15.0%) | at most 40.2 mW | r31, r45 |
+| typical (`stalls`) | 1.125 GHz | 22.87 mW | 15.90 mW (-30.5%) | at most 18.29 mW | r36, r44 |
+| typical (`stalls`) | 1.2 GHz | 24.78 mW | 17.42 mW (-29.7%) | at most 19.82 mW | r36, r44 |
 
 For the top, release 1.4 changes no port, pin, pin order, register or `ID`. The mean clock arrival at the port
 registers is about 23 ps later at SS, hold inside the block is thinner, and the chains' order is new
@@ -190,8 +193,9 @@ Closed:
   cells, placement, clock tree, repair, routing and GDS merge, with the final netlist proved equal to the RTL.
 - The register-by-register `rtl` check proves every compare point with no `[[retimed]]` entry
   ([runs/rtl-pairing.rst](runs/rtl-pairing.rst)).
-- Release 1.4: the virus run 14.5% and 14.6% below release 1.3 at 1.125 and 1.2 GHz and the typical run 30.1% and
-  29.4% below, both held as goals; both grades signed off from a clean build with every project check passing (r43);
+- Release 1.4: the virus run 14.9% and 15.0% below release 1.3 at 1.125 and 1.2 GHz and the typical run 30.5% and
+  29.7% below, both held as goals; both grades signed off from a clean build with every project check passing (r45);
+  the SLVT share at 3.9% (release 1.3: 5.1%);
   the RTL proved equal to release 1.3's with each clock gate read as its enable; every new gate checked closed when
   its unit is idle by the unit benches; the input skid-buffer lines that the top bench misses at 888.8 ps reached and
   checked by a unit-bench case ([runs/release14.rst](runs/release14.rst)).
@@ -243,10 +247,9 @@ Open and known weaknesses:
   hand-off views' read-back and a top that reads the views with OpenSTA do not time them; the layout flow and sign-off
   do. In the flow's BIST pass 14 endpoints have no setup check (three reset synchronizers' first stages and 11
   tie-driven bits of `reg_rdata`), which were not examined further.
-- The SLVT share rose from release 1.3's 5.1% to 7.1% (limit 35%), most of it in the flow's BIST-mode setup pass after
-  global routing; no attempt was made to bring it back ([runs/release14.rst](runs/release14.rst)).
-- Hold at FF is +6.9 ps (release 1.3: +17.4 ps), on scan-in pins, whose own hold margin in the flow is 10 ps.
-- The worst VSS drop rose by 0.03 points at both grades (0.84% at 1.2 GHz), at the root of the input register's gated
+- Recovery spent slack: setup at 1.2 GHz is +15.2 ps (release 1.3: +16.9 ps), `mbist` setup +15.2 ps (+22.5 ps),
+  and hold at FF +4.8 ps (+17.4 ps), on a scan-in pin, whose own hold margin in the flow is 10 ps.
+- The worst VSS drop rose by 0.02 points at both grades (0.83% at 1.2 GHz), at the root of the input register's gated
   tree, while VDD fell; both are far under 2.4%.
 - Sign-off's branch coverage fell from 98.7% to 95.8% at 1.125 GHz (limit 90%), and its mutant draw has three
   survivors: a lane run mutant (`rtl/cbe_lane.sv:218`) in logic that release 1.4 did not change; a store entry gate's
