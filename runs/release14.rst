@@ -437,6 +437,31 @@ margin in the flow is 10 ps.
 - Mean clock arrival at the port registers: 295.5 ps at SS, 208.8 ps at TT and 161.1 ps at FF, against 272.5, 193.7
   and 150.2 ps in release 1.3 (sign-off ``clocks``), with the port registers within 11.3 ps of the mean.
 
+Release run, frame and views (r46, r47)
+---------------------------------------
+
+r46 ran ``signoff run signoff/cbe.toml --release`` and ``signoff/cbe_1200.toml --release`` on r45's layout, side by
+side at four threads each (about 40 minutes beside other runs). The pending list is empty, the locked limits were
+compared, and each configuration's ``record`` check held its 19 figures to its own rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS cbe_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+r47 ran ``make frame`` in r45's clone (27 minutes): it wrote the views of both grades, rebuilt release 1.0 from
+``v1.0`` in ``build/release10`` and held the frame to it. Sign-off's frozen check (``signoff/cbe_frame.toml``) passed
+8 of 8 items (ports, pins, pin order, outline, and V7 to M9), and ``scripts/compare_frame.py`` found the ten SRAM
+places, the supply grid's special wiring (89,390 lines, none differing) and ``cbe.lef`` (90,585 bytes) identical to
+release 1.0's. Every read-back check of the views of both grades passed (66 items, none failing), among them:
+
+.. code-block:: text
+
+   PASS lib_grade: library cbe_1125_slow in 1125/cbe_slow.lib, timed with clk at 888.8 ps
+   PASS lib_grade: library cbe_1200_slow in 1200/cbe_slow.lib, timed with clk at 833.3 ps
+   PASS gds_instances: 107912 instances against 107912 components of the DEF
+   PASS abstract: 90585 bytes against 90585, identical
+
 Mutants and coverage (r45)
 --------------------------
 

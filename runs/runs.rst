@@ -460,3 +460,21 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 53.68% placed, 55.02% final
      - ``release14``
+   * - r46, ``signoff run`` of ``cbe`` and ``cbe_1200`` with ``--release`` on r45's layout
+     - SIGNOFF PASS at both grades, 30 checks each, ``record`` 19 of 19 each, pending list empty
+     - +70.7 at 888.8 ps, +15.2 at 833.3 ps (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 55.02% final
+     - ``release14``
+   * - r47, ``make frame`` in r45's clone: views of both grades, release 1.0 from ``v1.0``
+     - frozen check PASS, SRAM places, supply wiring and abstract equal; every view read back
+     - as r45
+     - 0
+     - as r45
+     - 0
+     - 0
+     - as r45
+     - ``release14``

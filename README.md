@@ -46,7 +46,7 @@ described in [runs/release14.rst](runs/release14.rst), which also compares them 
 | BIST | passes in simulation on the final netlist; finds intra-word coupling | as release 1.3; 17,923 cycles a run (15.93 us) | 14.94 us a run | r45, sign-off `gatesim`, `faults` |
 | Equivalence | final netlist equal to the RTL; release 1.4's RTL equal to release 1.3's | proved register by register; the RTL against release 1.3's with each clock gate read as its enable (8,278 registers) | the same netlist | r45, sign-off `rtl`, `equiv`; `make equivalence-release13` |
 | Spare cells | for metal-only fixes | 20 groups, 420 cells with 40 SDFH flops, off the chains, none used | the same | r45, `make check_floorplan` |
-| Frame of release 1.0 | same die, pins, pin order, SRAM places, grid | see section Release 1.4 | one abstract for both | `make frame` |
+| Frame of release 1.0 | same die, pins, pin order, SRAM places, grid | ports, pins, pin order, outline and V7 to M9 unchanged; SRAM places, supply wiring and `cbe.lef` identical | one abstract for both | r47, `make frame` |
 
 The drop maps of the power-virus run at 1.2 GHz on the release 1.4 layout are `doc/ir/ir_r45_1200_*.png`, drawn by
 the flow's `ir_map_signoff` target from r45 sign-off's own solution. The maps of earlier layouts are there too:
@@ -91,6 +91,13 @@ Runs on the release 1.4 layout:
   `signoff/cbe_typical.toml` and `signoff/cbe_1200_typical.toml`, each against its own goal: 15.90 mW and 17.42 mW,
   against release 1.3's 22.87 and 24.78 mW on its own layout (r36). `make leakage` gave 1.473 mW at SS and 1.303 mW
   at FF (release 1.3: 1.516 and 1.308 mW).
+- `signoff run signoff/cbe.toml --release` and `signoff/cbe_1200.toml --release` on that layout, side by side (run
+  r46), gave `SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels` and
+  `SIGNOFF PASS cbe_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the pending list empty,
+  the locked limits compared and each `record` check holding its 19 figures.
+- `make frame` in r45's clone (run r47) wrote and read back the views of both grades (66 checks, none failing) and
+  held the frame to release 1.0 rebuilt from its tag: sign-off's frozen check passed 8 of 8, and the ten SRAM places,
+  the supply grid's special wiring and `cbe.lef` (90,585 bytes) are identical to release 1.0's.
 
 | Workload | Grade | Release 1.3 | Release 1.4 | Target | Run |
 |---|---|---|---|---|---|
