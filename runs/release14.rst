@@ -462,6 +462,68 @@ release 1.0's. Every read-back check of the views of both grades passed (66 item
    PASS gds_instances: 107912 instances against 107912 components of the DEF
    PASS abstract: 90585 bytes against 90585, identical
 
+Endpoints without a setup check in the BIST pass (r43)
+------------------------------------------------------
+
+Release 1.3's record left 14 endpoints of the flow's BIST pass without a setup check and without a cause. We read
+r43's database after global routing (``5_1_grt``) and the final one (``6_final``) with the layout tool as that pass
+reads them, with the constraints of the global-route stage (written from ``constraints/cbe_flow.sdc``) and
+``constraints/cbe_mbist.sdc`` read over them, at ``CBE_GRADE`` 1200. ``check_setup -unconstrained_endpoints`` lists
+none, because it only finds endpoints that have no clock or output delay of their own; with no constraints loaded
+it lists 25,929, so it does run. We therefore listed every register data pin and output port whose worst setup
+slack stays infinite, with the logic value that the timer gives it. The listing was seen to fail on a bad input: a
+false path set by hand on ``u_regs.rdata_q[5]`` under the BIST constraints made it the one endpoint that was neither
+timed nor constant.
+
+Of the 25,795 endpoints, 8,700 have no setup slack. 8,686 of them are pins held constant, so no check is expected
+there:
+
+- the 8,294 scan-enable pins, by the case analysis on ``test_scan_en``;
+- 299 data and scan-in pins behind the case analysis on the BIST select ``u_mbist.busy_q``, among them the upper 64
+  bits of each lane's block buffer and the left-edge counts of ``u_nc``;
+- 93 pins driven by tie cells, which are constant in ``func`` as well (the data and scan-in pins of the 40 spare
+  flops, three bits of each lane's ``token_bits`` and bit 0 of ``u_decide.qp_length_q``).
+
+The other 14 are release 1.3's, and both databases give the same list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - What it is
+     - Why it has no setup check
+   * - ``u_rst_sync.meta_q`` (D)
+     - First stage of the core reset synchronizer, from ``rst_n`` through its port buffer
+     - The false path from the reset ports in ``constraints/cbe_flow.sdc`` (``set_false_path -setup -from
+       [get_ports {rst_n reg_rst_n}]``) stays in place when the pass reads the BIST constraints over the flow's,
+       and a false path takes precedence over the one-period ``set_max_delay`` of ``constraints/cbe_common.sdc``.
+   * - ``u_reg_rst_sync.meta_q`` (D)
+     - First stage of the register port's reset synchronizer in ``reg_clk``, from ``reg_rst_n``
+     - The same false path, over the same kind of bound.
+   * - ``u_reg_rst_core_sync.meta_q`` (D)
+     - First stage of the register port's reset synchronizer in ``clk``, on the same net
+     - The same false path.
+   * - ``reg_rdata[16]``, ``[18]`` to ``[21]``, ``[23]``, ``[26]`` to ``[29]`` and ``[31]``
+     - The zero bits of the upper half of ``ID`` (0x4342)
+     - One tie cell drives all eleven ports, so no clock launches them in any mode. The five bits of the upper half
+       that are ones (17, 22, 24, 25 and 30) come from ``rdata_q[16]`` and are timed.
+
+The false path in the flow's constraints is meant for the synchronizer bypass, which carries a reset only in scan
+shift. It also takes the three first stages, in every pass of the flow, so no repair step times them. Sign-off reads
+``constraints/cbe_mbist.sdc`` alone, and there they are timed against one core period (833.3 ps) with wide margins.
+With placement estimates on the ``5_1_grt`` database:
+
+.. code-block:: text
+
+   endpoint                          from        required  arrival  slack
+   u_rst_sync.meta_q/D               rst_n          804.2    115.4  +688.8
+   u_reg_rst_sync.meta_q/D           reg_rst_n      794.3    232.9  +561.4
+   u_reg_rst_core_sync.meta_q/D      reg_rst_n      800.2    232.5  +567.6
+
+Nothing was changed. If the reset nets ever grow long, sign-off and not the flow will see it; a false path narrowed to
+the bypass would let the flow repair these three paths too. The release layout (r45) has the same constraints and
+RTL; the listing was not repeated on it.
+
 Mutants and coverage (r45)
 --------------------------
 
