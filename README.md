@@ -248,12 +248,16 @@ Open and known weaknesses:
   estimated. No capture mode is constrained and no test patterns are generated.
 - The cell count is 36,061 against the requirements' estimate of 50,000; the design was not padded (see the plan's
   Units section).
-- The SLVT share is traced by step and unit, but each repair of the layout tool sizes all cells together and swaps
-  flavours both ways, so a step's change mixes gains and losses (tools notes, section Layout).
+- The SLVT share is traced by step and unit, but each repair of the layout tool except the BIST pass sizes all cells
+  together and swaps flavours both ways, so a step's change mixes gains and losses (tools notes, section Layout).
 - OpenSTA leaves the gated BIST registers untimed in `mbist` (1,042 endpoints on the release 1.3 layout), so the
   hand-off views' read-back and a top that reads the views with OpenSTA do not time them; the layout flow and sign-off
-  do. In the flow's BIST pass 14 endpoints have no setup check (three reset synchronizers' first stages and 11
-  tie-driven bits of `reg_rdata`), which were not examined further.
+  do.
+- In the flow's BIST pass 14 endpoints have no setup check: the 11 zero bits of `ID`'s upper half on `reg_rdata`,
+  which a tie cell drives, and the first stages of the three reset synchronizers, which the flow's false path from
+  the reset ports (meant for the scan bypass) also takes, so that no repair step of the flow times them. Sign-off
+  times them, and under the BIST constraints alone the flow's timer gives each more than 560 ps of slack on r43
+  ([runs/release14.rst](runs/release14.rst)).
 - Recovery spent slack: setup at 1.2 GHz is +15.2 ps (release 1.3: +16.9 ps), `mbist` setup +15.2 ps (+22.5 ps),
   and hold at FF +4.8 ps (+17.4 ps), on a scan-in pin, whose own hold margin in the flow is 10 ps.
 - The worst VSS drop rose by 0.02 points at both grades (0.83% at 1.2 GHz), at the root of the input register's gated
