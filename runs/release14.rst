@@ -462,6 +462,19 @@ release 1.0's. Every read-back check of the views of both grades passed (66 item
    PASS gds_instances: 107912 instances against 107912 components of the DEF
    PASS abstract: 90585 bytes against 90585, identical
 
+Rebuild from the tag (r48)
+--------------------------
+
+``make signoff`` from a clean checkout of the tag ``v1.4`` (``6ab3ef3``) took 29 minutes beside other runs. It rebuilt
+the same layout (DEF sha256 ``f594b82f391643ee...``), passed every project check and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS cbe_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with each ``record`` check holding its 19 figures to the tag's ``runs/signoff.csv``.
+
 Endpoints without a setup check in the BIST pass (r43)
 ------------------------------------------------------
 

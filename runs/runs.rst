@@ -478,3 +478,12 @@ named in the last column gives the paths, cause and fix.
      - 0
      - as r45
      - ``release14``
+   * - r48, ``make signoff`` from a clean checkout of the tag ``v1.4`` (``6ab3ef3``)
+     - final, SIGNOFF PASS for ``cbe`` and ``cbe_1200``, 30 checks each, ``record`` 19 of 19 each, DEF as r45
+     - +70.7 at 888.8 ps, +15.2 at 833.3 ps (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 55.02% final
+     - ``release14``

@@ -95,6 +95,10 @@ Runs on the release 1.4 layout:
   r46), gave `SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels` and
   `SIGNOFF PASS cbe_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the pending list empty,
   the locked limits compared and each `record` check holding its 19 figures.
+- `make signoff` from a clean checkout of the tag `v1.4` (`6ab3ef3`, run r48, 29 minutes) rebuilt the same layout
+  (the same DEF checksum), passed every project check and gave `SIGNOFF PASS cbe: 30 passed; not applicable: frozen,
+  antenna, rebuilt, levels` and `SIGNOFF PASS cbe_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
+  with each `record` check holding its 19 figures. The commits after the tag change the README and the records only.
 - `make frame` in r45's clone (run r47) wrote and read back the views of both grades (66 checks, none failing) and
   held the frame to release 1.0 rebuilt from its tag: sign-off's frozen check passed 8 of 8, and the ten SRAM places,
   the supply grid's special wiring and `cbe.lef` (90,585 bytes) are identical to release 1.0's.
@@ -178,7 +182,7 @@ setup and +14.8 ps hold, 6.3% SLVT and a drop of 1.05% on VDD at 43.1 mW; `--rel
 
 Each release is a tag, and `make signoff` in a clean checkout of the tag rebuilds and signs off its layout, as run
 r20 did for `v1.1` (both of its layouts with release 1.1's checksums), run r22 did for the layout of `v1.0` (r17's
-checksum), r26 for `v1.2` and r35 for `v1.3`; `make views` there writes that release's views. Release 1.3's typical
+checksum), r26 for `v1.2`, r35 for `v1.3` and r48 for `v1.4`; `make views` there writes that release's views. Release 1.3's typical
 power was measured on its own layout (r36) by copying release 1.4's `signoff/cbe_typical*.toml` and
 `signoff/cbe_1200_typical*.toml` into a built checkout of `v1.3` and running each with `--only power`:
 
@@ -188,7 +192,7 @@ power was measured on its own layout (r36) by copying release 1.4's `signoff/cbe
 | 1.1 | `v1.1` | release 1.0 with a metal-only ECO in 11 spare cells: `CTRL.SKIP_DIS`, `ID` 0x43424502 | `git checkout v1.1 && make signoff` (release 1.0, then ECO 1 on it, from `eco/` and `flow/eco1.tcl` at that tag) | [runs/eco1.rst](runs/eco1.rst) |
 | 1.2 | `v1.2` | a new layout in release 1.0's frame: release 1.1 folded in, `ID` 0x43424503, BIST over seven backgrounds (17,923 cycles) | `git checkout v1.2 && make signoff`: that tag's constraints, flow and `signoff/cbe.toml` build and judge the 1.125 GHz layout of r24 (r27 rebuilt its DEF, sha256 `1a7d1df61de6757a...`, with `make layout`); the tag holds no 1.2 GHz configuration | [runs/release12.rst](runs/release12.rst) |
 | 1.3 | `v1.3` | release 1.2's design with the 1.2 GHz speed grade: one layout at 833.3 ps, signed off at 1.125 GHz (`cbe`) and 1.2 GHz (`cbe_1200`) in release 1.0's frame | `git checkout v1.3 && make signoff` (both grades side by side; r35 rebuilt DEF sha256 `1a80b0d2d85700fe...`) | [runs/release13.rst](runs/release13.rst) |
-| 1.4 | `v1.4` | release 1.3's function, ports and grades with less power: clock gates on the free-running registers, SRAM gates on the taps, a scan-in hold pass; the virus run 14.5% and the typical run 30% below release 1.3 | `git checkout v1.4 && make signoff`, then `make typical` for the typical run | [runs/release14.rst](runs/release14.rst) |
+| 1.4 | `v1.4` | release 1.3's function, ports and grades with less power: clock gates on the free-running registers, SRAM gates on the taps, a scan-in hold pass, a BIST pass kept to its own paths; the virus run 15% and the typical run 30% below release 1.3 | `git checkout v1.4 && make signoff` (r48 rebuilt DEF sha256 `f594b82f391643ee...`), then `make typical` for the typical run | [runs/release14.rst](runs/release14.rst) |
 
 ## Status
 
