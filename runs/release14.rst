@@ -475,6 +475,35 @@ the same layout (DEF sha256 ``f594b82f391643ee...``), passed every project check
 
 with each ``record`` check holding its 19 figures to the tag's ``runs/signoff.csv``.
 
+DRC windows (r49)
+-----------------
+
+Sign-off's ``drc`` runs the flow's deck on 60 of the die's 297 windows (a 33 x 9 grid of 9.82 x 9.0 um), and
+``--seed`` draws others. Release 1.3's default draw and seventeen seeds had never drawn four windows that hold
+standard-cell rows: (10,5), (30,5), (30,7) and (31,0).
+
+The first candidate's layout (r43) was searched first, with ``signoff run signoff/cbe.toml --only drc --seed N -j 2``
+in folders of their own: release 1.3's seventeen seeds, then 100 more seeds from 100 to 199 as probes, each stopped
+once the windows it had cut were read (``scripts/drc_windows.py``) unless it drew a window still missing. Every full
+run passed ``drc`` 3 of 3. The search found seed 102 for (10,5), 117 for (30,5), 159 for (30,7), 146 for (31,0) and
+192 for (30,6), and no seed among the 117 drew (29,5) or (29,6). A seed draws the same windows on a layout with the
+same rows: seeds 117, 146 and 159 drew exactly their r43 windows on r45, and the default draw differs by one window.
+
+r49 ran on the release layout (r45's clone) the eighteen seeds that cover the most row windows by that search, in
+greedy order (38, 51, 54, 69, 95, 40, 102, 117, 119, 123, 146, 148, 149, 159, 162, 169, 184 and 192), with ``-j 3`` and
+``--out`` folders of their own. Every run passed ``drc`` 3 of 3, with 42,035 to 46,962 markers in the 12 or 13 rules
+that stock blocks break too, which are not judged (r45's default draw: 45,390 in 12). With r45's default draw they
+cover 220 of the 222 row windows and 233 of all 297:
+
+.. code-block:: text
+
+   windows holding standard-cell rows: 222
+   never drawn, holding rows: 2: 29,5 29,6
+   never drawn, no row: 62 (over the SRAMs and their blocked gaps)
+
+The four windows of release 1.3's record are drawn and pass. (29,5) and (29,6), above the SRAM pair of bank 3 at
+its east edge, were drawn by none of the 118 draws tried on r43 (the default and 117 seeds) and remain open.
+
 Endpoints without a setup check in the BIST pass (r43)
 ------------------------------------------------------
 

@@ -487,3 +487,12 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 55.02% final
      - ``release14``
+   * - r49, DRC of the release layout (r45) over eighteen seeds chosen on r43, ``--only drc --seed N``
+     - ``drc`` PASS in every run; with r45's default draw 220 of the 222 row windows drawn
+     - as r45
+     - 0
+     - as r45
+     - 0
+     - 0
+     - as r45
+     - ``release14``

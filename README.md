@@ -99,6 +99,9 @@ Runs on the release 1.4 layout:
   (the same DEF checksum), passed every project check and gave `SIGNOFF PASS cbe: 30 passed; not applicable: frozen,
   antenna, rebuilt, levels` and `SIGNOFF PASS cbe_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
   with each `record` check holding its 19 figures. The commits after the tag change the README and the records only.
+- DRC (run r49 and r45's default draw): the default draw and eighteen seeds, each passing `drc` with no marker outside
+  the rules that stock blocks break, drew 220 of the 222 windows that hold standard-cell rows, among them (10,5),
+  (30,5), (30,7) and (31,0), which no draw of release 1.3 had reached.
 - `make frame` in r45's clone (run r47) wrote and read back the views of both grades (66 checks, none failing) and
   held the frame to release 1.0 rebuilt from its tag: sign-off's frozen check passed 8 of 8, and the ten SRAM places,
   the supply grid's special wiring and `cbe.lef` (90,585 bytes) are identical to release 1.0's.
@@ -224,18 +227,19 @@ Closed:
 - Mutants: every survivor that release 1.1 listed for `--seed 2` and `--seed 3` has a test that catches it or a written
   proof of equivalence, and so has every survivor of the three draws on the release 1.2 RTL
   ([runs/release12.rst](runs/release12.rst), section Mutants).
-- DRC on the release 1.3 layout: the default draw and seventeen further seeds, each passing with no marker outside
-  the rules that stock blocks break, drew 218 of the 222 windows that hold standard-cell rows and 227 of all 297
-  (run r32, record [runs/release13.rst](runs/release13.rst), section DRC windows).
+- DRC on the release 1.4 layout: the default draw and eighteen further seeds, each passing with no marker outside
+  the rules that stock blocks break, drew 220 of the 222 windows that hold standard-cell rows and 233 of all 297,
+  among them the four that release 1.3's draws had missed (run r49, record [runs/release14.rst](runs/release14.rst),
+  section DRC windows).
 - Hand-off views: `make views` builds the GDS, LEF, netlist and SPEF per corner once, and the Liberty at SS and FF and
   the SDC per mode for each grade, and reads every one back.
 - Releases 1.0, 1.1 and 1.2 rebuild from their tags, and 1.3 from its own.
 
 Open and known weaknesses:
 
-- DRC windows never drawn: four that hold rows, (10,5), (30,5), (30,7) and (31,0), fall in none of the eighteen
-  draws on the release 1.3 layout, and no further seed was run for them; (30,5) and (31,0) were never drawn for
-  release 1.2 either. The other 66 hold no rows and lie over the SRAMs or their blocked gaps.
+- DRC windows never drawn: two that hold rows, (29,5) and (29,6), fall in none of the 118 draws tried on the first
+  release 1.4 candidate (the default and 117 seeds) nor in the nineteen on the release layout (r49). The other 62
+  hold no rows and lie over the SRAMs or their blocked gaps.
 - DRC and LVS decks: the DRC deck is the flow's, since ASAP7 has no sign-off deck. ASAP7 has no LVS deck either, so
   LVS traced metal and vias to the cells' pins and took the SRAMs as black boxes. The SRAMs' timing and power rest on
   a typical view only and are estimates.
