@@ -501,8 +501,8 @@ cover 220 of the 222 row windows and 233 of all 297:
    never drawn, holding rows: 2: 29,5 29,6
    never drawn, no row: 62 (over the SRAMs and their blocked gaps)
 
-The four windows of release 1.3's record are drawn and pass. (29,5) and (29,6), above the SRAM pair of bank 3 at
-its east edge, were drawn by none of the 118 draws tried on r43 (the default and 117 seeds) and remain open.
+The four windows of release 1.3's record are drawn and pass. (29,5) and (29,6) were drawn by none of the 118 draws
+tried on r43 (the default and 117 seeds) and remain open.
 
 Endpoints without a setup check in the BIST pass (r43)
 ------------------------------------------------------
