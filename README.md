@@ -232,7 +232,8 @@ Closed:
   among them the four that release 1.3's draws had missed (run r49, record [runs/release14.rst](runs/release14.rst),
   section DRC windows).
 - Hand-off views: `make views` builds the GDS, LEF, netlist and SPEF per corner once, and the Liberty at SS and FF and
-  the SDC per mode for each grade, and reads every one back On the release 1.4 layout every check of the read-back passed (r47).
+  the SDC per mode for each grade, and reads every one back. On the release 1.4 layout every check of the read-back
+  passed (r47).
 - Releases 1.0, 1.1, 1.2 and 1.3 rebuild from their tags, and 1.4 from its own (r48).
 
 Open and known weaknesses:
