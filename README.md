@@ -283,6 +283,9 @@ Open and known weaknesses:
   pins then and must keep release 1.3's values; the nC resolver's seven tag stages (427 flops) stay on the
   free-running clock (plan, section Release 1.4).
 - No data-path saving was made (no SRAM write skipped for an all-zero word), so the SRAMs draw as in release 1.3.
+- In builds of some earlier codings of the nC resolver's tag gates, the locked bench's `resets` run stopped on a null
+  handle: the simulator translated a short-circuit test on a class handle in the bench as a bitwise one. It was not
+  seen with the release RTL, and the bench is locked, so it is listed here.
 - The arrays gated by entry became packed arrays, so 2,490 register bits have new names in the netlists; the proof
   against release 1.3 pairs them by function.
 - `make lanes3` runs the bench at three lanes at the 1.125 GHz grade's clock only.
