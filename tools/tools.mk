@@ -101,11 +101,12 @@ equivalence: eqcheck
 equivalence-layout: eqcheck-layout
 
 # EQUIVALENCE WITH RELEASE 1.3
-# The current RTL against the tag's, register by register, with each library clock gate read as the enable of the
+# The current RTL against release 1.3's, register by register, with each library clock gate read as the enable of the
 # registers behind it. Both sides are written as references of word cells and lowered by Yosys to its one-bit cells,
 # because eqcheck reads word cells in the golden only. Two jobs prove each lowering against its own reference, and a
 # third compares the lowered designs.
-RELEASE13_TAG  := v1.3
+# Release 1.3 by its commit, the one that the tag v1.3 names: a checkout may carry the history without the tags
+RELEASE13_COMMIT := 8056a6b958d74708c120ffc3a1802ec3968e08a4
 RELEASE13_DIR  := $(TOOLS_ROOT)/build/release13
 RELEASE13_EQ    = $(shell realpath -m $(RELEASE13_DIR))/eqcheck
 RELEASE13_WALL ?= 1800
@@ -134,7 +135,7 @@ endef
 $(RELEASE13_DIR)/src/design.json:
 	rm -rf $(RELEASE13_DIR)/src
 	mkdir -p $(RELEASE13_DIR)/src
-	git -C $(TOOLS_ROOT) archive $(RELEASE13_TAG) rtl design.json | tar -x -C $(RELEASE13_DIR)/src
+	git -C $(TOOLS_ROOT) archive $(RELEASE13_COMMIT) rtl design.json | tar -x -C $(RELEASE13_DIR)/src
 
 # The references are written anew on each run, because a file list given on the command line can name older files
 .PHONY: eqcheck-release13
