@@ -117,14 +117,15 @@ views: layout
 	$(MAKE) --no-print-directory -f flow/flow.mk view_files check_views
 
 # FRAME OF RELEASE 1.0
-# Release 1.0 is rebuilt from its tag in a folder of its own. Sign-off's frozen check holds ports, pins, pin order,
+# Release 1.0 is rebuilt from its commit in a folder of its own. Sign-off's frozen check holds ports, pins, pin order,
 # outline and the M8 and M9 mesh to it, and compare_frame.py the SRAM places, the whole supply grid and the abstract.
 RELEASE10     := build/release10/src
-RELEASE10_TAG := v1.0
+# Release 1.0 by its commit, the one that the tag v1.0 names: a checkout may carry the history without the tags
+RELEASE10_COMMIT := f83e9d549c9423b83d8cf34062465c6a3e9c6da1
 
 frame: views
 	[ -d $(RELEASE10)/.git ] || git clone -q --no-checkout . $(RELEASE10)
-	git -C $(RELEASE10) checkout -q $(RELEASE10_TAG)
+	git -C $(RELEASE10) checkout -q $(RELEASE10_COMMIT)
 	$(MAKE) --no-print-directory -C $(RELEASE10) views
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/cbe_frame.toml --only frozen --out $(SIGNOFF_OUT)/frame 2>&1 | tee $(SIGNOFF_OUT)/frame.log
