@@ -570,18 +570,52 @@ Mutants and coverage (r45)
 --------------------------
 
 Sign-off's mutants caught 29 of 30 over all modules and 18 of 20 in control logic at both grades (release 1.3: 30 of
-30 and 19 of 20), one of each proved equivalent and replaced. The survivors:
+30 and 19 of 20), one of each proved equivalent and replaced. A mutants-only sign-off run of ``cbe`` on the same RTL
+after the release (r50) drew the same survivors:
 
-- ``rtl/cbe_lane.sv:218``, a lane's run bit stuck at 1 in ``run_next``: the lanes are unchanged since release 1.3, and
-  the draw reached this line only now because edits elsewhere moved it. Not answered yet.
+- ``rtl/cbe_lane.sv:218``, bit 0 of ``run_next`` stuck at 1 on the arm of slot 0 that is not used, in the lane
+  logic that release 1.3 already had; edits elsewhere moved the line into the draw. A written proof shows that it
+  changes no output:
+
+  - the arm is taken only when ``run_used[0]`` is 0, which is a chroma DC block in the cycles other than cycle 3,
+    where its four levels are scanned;
+  - in cycle 0 of every block ``run_next`` and ``seen_next`` start again from 0, so any difference that the mutant
+    leaves in ``zeros_run`` lasts only until the lane's next load, and ``a_load_spacing`` keeps loads four cycles
+    apart;
+  - in cycles 0 to 2 of a chroma DC block no slot is nonzero (``run_nonzero`` is masked in cycle 0 and the held flags
+    reach bits 11 to 8 only in cycle 3), so ``seen_next`` stays 0; in cycle 3, ``run_next`` differs only before the
+    first nonzero level, whose run is not coded (``run_coded`` needs a nonzero level above it), and is 0 on both
+    sides after it; after cycle 3 no slot is nonzero again;
+  - ``run_length`` enters only ``cbe_lane_run``, whose length is 0 when the run is not coded, and ``zeros_run`` only
+    ``run_next``; ``total_zeros`` and ``zerosLeft`` come from ``zeros_next``, which the mutant does not touch.
+
+  So every run length, and every output of the lane, is the same in each cycle. The proof needs the load spacing,
+  which sign-off's proof, from zeros with free inputs, does not have; why it stayed undecided there was not examined.
+  The argument is not a tool's proof.
 - ``rtl/cbe_store.sv:149``, ``!rst_n`` inverted in a store entry gate's enable: the gate then opens in every cycle
   outside reset and stays shut in reset. The entry registers are opened again before they are read, so only power and
   the reset of unread entries change. The store unit bench catches it, because the gate then gives edges in idle
   cycles.
 - ``rtl/cbe_nc.sv:883``, a deferred entry's own load condition stuck at 1: the entry then also loads blocks of its
   position that are not deferred, whenever its gate is open. Sign-off's proof did not decide it, and no bench catches
-  it. It needs a case in which an entry still waits for its outside count when a later block of the same position
-  arrives, if the design allows that; it is listed as a miss.
+  it. A written argument shows that it changes only outputs that the interface note leaves unspecified:
+
+  - an entry is read only while it is valid (``pick`` chooses among valid entries), and every load that sets it
+    valid is a deferral, which loads on both sides; so an extra load into an entry that is not valid is overwritten
+    before it can be read;
+  - an entry is valid only from its deferral until it is picked, and by the candidate's last block at the latest:
+    ``defer_before_last`` asserts that a good candidate has no entry left then, and ``drop`` clears the entries of a
+    disqualified one at its last block. The assertion holds in every bench run;
+  - a candidate's blocks arrive together, so an extra load can reach a valid entry only from a later block of the
+    same position in the same candidate. A good candidate has each position once, so this needs a disqualified
+    candidate that repeats a deferred position (``ERR_ORDER``), with the outside counts arriving after the first copy
+    and before the entry is picked;
+  - what then changes is that candidate's length and nonzero flags. Its cost is 2^34-1 on both sides, so the winner
+    and its cost are the same; its length reaches an output only when it wins, and then its ``dec_bits``, its winner
+    stream words and the counts left after it are unspecified.
+
+  A bench case could catch it only by checking outputs that are unspecified, so it stays a survivor with this
+  argument, which is not a tool's proof.
 
 Two mutants in gate enables (``test_enable`` stuck at 1 on a winner gate, and ``block_in`` stuck at 1 in a winner
 gate's enable) were proved to change no output. Coverage of lines stays at 99.7% at 1.125 GHz (100% at 1.2 GHz), and

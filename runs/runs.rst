@@ -496,3 +496,12 @@ named in the last column gives the paths, cause and fix.
      - 0
      - as r45
      - ``release14``
+   * - r50, ``signoff run signoff/cbe.toml --only mutants`` on the release RTL, after the release
+     - mutants PASS, 2 of 2 items; the same three survivors as r45
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release14``

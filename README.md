@@ -272,13 +272,18 @@ Open and known weaknesses:
 - The worst VSS drop rose by 0.02 points at both grades (0.83% at 1.2 GHz), at the root of the input register's gated
   tree, while VDD fell; both are far under 2.4%.
 - Sign-off's branch coverage fell from 98.7% to 95.8% at 1.125 GHz (limit 90%), and its mutant draw has three
-  survivors: a lane run mutant (`rtl/cbe_lane.sv:218`) in logic that release 1.4 did not change; a store entry gate's
-  reset term inverted (`rtl/cbe_store.sv:149`), which changes only power and the reset of entries that are never read
-  before they are opened, and which the store unit bench catches since the gate then opens when idle; and a deferred
-  entry's own load condition stuck at 1 (`rtl/cbe_nc.sv:883`), which also loads the entry with blocks that are not
-  deferred. Sign-off's proof did not decide the last one within its bound and no bench catches it, so it stands as a
-  listed miss; it needs a bench case in which a deferred entry is still waiting when a later candidate's block of the
-  same position arrives, if the design allows that. The last two have no test at the top level.
+  survivors, which a mutants-only run on the same RTL (r50) drew again:
+  - a lane run mutant (`rtl/cbe_lane.sv:218`) in logic that release 1.4 did not change: a written proof in the record
+    shows that it changes no output, given the lanes' load spacing, which sign-off's proof does not assume;
+  - a store entry gate's reset term inverted (`rtl/cbe_store.sv:149`), which changes only power and the reset of
+    entries that are never read before they are opened; the store unit bench catches it, since the gate then opens
+    when idle;
+  - a deferred entry's own load condition stuck at 1 (`rtl/cbe_nc.sv:883`), which also loads the entry with blocks
+    that are not deferred. A written argument in the record shows that this reaches a valid entry only in a
+    disqualified candidate that repeats a deferred block position, and then changes only that candidate's length,
+    which the interface note leaves unspecified. No bench catches it, and it stays a listed miss.
+
+  The written proofs are arguments, not a tool's proofs, and the last two survivors have no test at the top level.
 - The input register's gate stays open in idle cycles while `in_ready` is high, because the input register loads the
   pins then and must keep release 1.3's values; the nC resolver's seven tag stages (427 flops) stay on the
   free-running clock (plan, section Release 1.4).
