@@ -20,7 +20,7 @@ help:
 	@echo "make lanes3     the top-level bench at LANES = 3"
 	@echo "make layout     synthesis and every stage to the final layout, each redone only when its inputs change"
 	@echo "make views      hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into build/views, read back"
-	@echo "make frame      release 1.0 rebuilt from its tag in build/release10, and this layout's frame held to it"
+	@echo "make frame      release 1.0 rebuilt from its commit in build/release10, and this layout's frame held to it"
 	@echo "make equivalence-release13"
 	@echo "                the RTL proved equal to release 1.3's register by register, each clock gate read as its enable"
 	@echo "make signoff    rebuild from a clean build folder to GDS, and run the project's checks and sign-off on it"
