@@ -1,4 +1,4 @@
-release14: release 1.4, power recovery at both grades (r36 to r47)
+release14: release 1.4, power recovery at both grades (r36 to r52)
 ==================================================================
 
 Release 1.4 cuts the block's power at its causes and keeps the function, ports, register map, ``ID``, abstract,
@@ -474,6 +474,32 @@ the same layout (DEF sha256 ``f594b82f391643ee...``), passed every project check
    SIGNOFF PASS cbe_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 with each ``record`` check holding its 19 figures to the tag's ``runs/signoff.csv``.
+
+The tag first stood on ``6ab3ef3``. There, ``make test`` and ``make frame`` named releases 1.3 and 1.0 by their tags,
+and a checkout that holds the history without the tags stopped at the proof against release 1.3 (``fatal: not a valid
+object name: v1.3``). They now name those releases by the commits that the tags point to, and the tag moved to
+``d375139``. No input of synthesis, of the layout's stages or of sign-off changed between the two commits.
+
+Rebuild from the tag without tags (r51, r52)
+--------------------------------------------
+
+In a clone checked out at ``v1.4`` (``d375139``) with every tag then deleted, ``make signoff`` (r51) took 29 minutes.
+It rebuilt the same layout (DEF sha256 ``f594b82f391643ee...``), passed every project check and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS cbe_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with each ``record`` check holding its 19 figures and the power as r45's (35.868 and 37.986 mW). ``make frame`` in the
+same clone (r52, 25 minutes) checked out release 1.0 by its commit, rebuilt it, wrote and read back the views of both
+grades with no check failing, and found the frame as r47 did: sign-off's frozen check 8 of 8, and the ten SRAM places,
+the supply grid's special wiring (89,390 lines, none differing) and ``cbe.lef`` (90,585 bytes) identical to release
+1.0's.
+
+A run of ``.ci/run`` with an empty ``HOME`` in a clone of ``2201679`` without tags, the first commit that names the
+earlier releases by commit, passed in 20 minutes, with the proof against release 1.3 pairing 8,278 registers. The
+commits from there to the tag change the README, the records and a line of ``make help``.
 
 DRC windows (r49)
 -----------------

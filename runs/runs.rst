@@ -505,3 +505,21 @@ named in the last column gives the paths, cause and fix.
      - n/a
      - n/a
      - ``release14``
+   * - r51, ``make signoff`` in a clone at the tag ``v1.4`` (``d375139``) with its tags deleted
+     - final, SIGNOFF PASS for ``cbe`` and ``cbe_1200``, 30 checks each, ``record`` 19 of 19 each, DEF as r45
+     - +70.7 at 888.8 ps, +15.2 at 833.3 ps (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0
+     - 55.02% final
+     - ``release14``
+   * - r52, ``make frame`` in r51's clone: release 1.0 from its commit, views of both grades
+     - frozen check PASS, SRAM places, supply wiring and abstract equal; every view read back
+     - as r45
+     - 0
+     - as r45
+     - 0
+     - 0
+     - as r45
+     - ``release14``

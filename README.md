@@ -102,6 +102,12 @@ Runs on the release 1.4 layout:
   with each `record` check holding its 19 figures. The tag moved to a later commit, on which `make test` and `make
   frame` also run in a checkout that holds no tags: they now take releases 1.3 and 1.0 by the commits that those
   releases' tags name. No input of synthesis, of the layout's stages or of sign-off changed.
+- `make signoff` in a clone checked out at the tag `v1.4` (`d375139`) with every tag deleted (run r51, 29 minutes)
+  rebuilt the same layout, passed every project check and gave `SIGNOFF PASS cbe: 30 passed; not applicable: frozen,
+  antenna, rebuilt, levels` and `SIGNOFF PASS cbe_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels`,
+  with each `record` check holding its 19 figures. `make frame` in that clone (r52) checked out release 1.0 by its
+  commit and found the frame and the views as r47 did. The commits after the tag change the README and the records
+  only.
 - DRC (run r49 and r45's default draw): the default draw and eighteen seeds, each passing `drc` with no marker outside
   the rules that stock blocks break, drew 220 of the 222 windows that hold standard-cell rows, among them (10,5),
   (30,5), (30,7) and (31,0), which no draw of release 1.3 had reached.
@@ -188,7 +194,7 @@ setup and +14.8 ps hold, 6.3% SLVT and a drop of 1.05% on VDD at 43.1 mW; `--rel
 
 Each release is a tag, and `make signoff` in a clean checkout of the tag, or of the commit that it names, rebuilds and signs off its layout, as run
 r20 did for `v1.1` (both of its layouts with release 1.1's checksums), run r22 did for the layout of `v1.0` (r17's
-checksum), r26 for `v1.2`, r35 for `v1.3` and r48 for `v1.4`; `make views` there writes that release's views. Release 1.3's typical
+checksum), r26 for `v1.2`, r35 for `v1.3` and r51 for `v1.4`; `make views` there writes that release's views. Release 1.3's typical
 power was measured on its own layout (r36) by copying release 1.4's `signoff/cbe_typical*.toml` and
 `signoff/cbe_1200_typical*.toml` into a built checkout of `v1.3` and running each with `--only power`:
 
@@ -198,7 +204,7 @@ power was measured on its own layout (r36) by copying release 1.4's `signoff/cbe
 | 1.1 | `v1.1`, `f30ce9d` | release 1.0 with a metal-only ECO in 11 spare cells: `CTRL.SKIP_DIS`, `ID` 0x43424502 | `git checkout v1.1 && make signoff` (release 1.0, then ECO 1 on it, from `eco/` and `flow/eco1.tcl` at that tag) | [runs/eco1.rst](runs/eco1.rst) |
 | 1.2 | `v1.2`, `b273cc1` | a new layout in release 1.0's frame: release 1.1 folded in, `ID` 0x43424503, BIST over seven backgrounds (17,923 cycles) | `git checkout v1.2 && make signoff`: that tag's constraints, flow and `signoff/cbe.toml` build and judge the 1.125 GHz layout of r24 (r27 rebuilt its DEF, sha256 `1a7d1df61de6757a...`, with `make layout`); the tag holds no 1.2 GHz configuration | [runs/release12.rst](runs/release12.rst) |
 | 1.3 | `v1.3`, `8056a6b` | release 1.2's design with the 1.2 GHz speed grade: one layout at 833.3 ps, signed off at 1.125 GHz (`cbe`) and 1.2 GHz (`cbe_1200`) in release 1.0's frame | `git checkout v1.3 && make signoff` (both grades side by side; r35 rebuilt DEF sha256 `1a80b0d2d85700fe...`) | [runs/release13.rst](runs/release13.rst) |
-| 1.4 | `v1.4` | release 1.3's function, ports and grades with less power: clock gates on the free-running registers, SRAM gates on the taps, a scan-in hold pass, a BIST pass kept to its own paths; the virus run 15% and the typical run 30% below release 1.3 | `git checkout v1.4 && make signoff` (r48 rebuilt DEF sha256 `f594b82f391643ee...`), then `make typical` for the typical run | [runs/release14.rst](runs/release14.rst) |
+| 1.4 | `v1.4`, `d375139` | release 1.3's function, ports and grades with less power: clock gates on the free-running registers, SRAM gates on the taps, a scan-in hold pass, a BIST pass kept to its own paths; the virus run 15% and the typical run 30% below release 1.3 | `git checkout v1.4 && make signoff` (r51 rebuilt DEF sha256 `f594b82f391643ee...` without tags in the checkout), then `make typical` for the typical run | [runs/release14.rst](runs/release14.rst) |
 
 ## Status
 
@@ -237,7 +243,8 @@ Closed:
 - Hand-off views: `make views` builds the GDS, LEF, netlist and SPEF per corner once, and the Liberty at SS and FF and
   the SDC per mode for each grade, and reads every one back. On the release 1.4 layout every check of the read-back
   passed (r47).
-- Releases 1.0, 1.1, 1.2 and 1.3 rebuild from their tags, and 1.4 from the commit where its tag first stood (r48).
+- Releases 1.0, 1.1, 1.2 and 1.3 rebuild from their tags, and 1.4 from its tag in a checkout without tags (r51), as
+  from the commit where its tag first stood (r48).
   `make frame` and `make equivalence-release13` take releases 1.0 and 1.3 by commit, so they run in a checkout
   without tags.
 
