@@ -1176,6 +1176,181 @@ target is 0.60.
 Each floorplan is judged at global placement and global routing (density, overflow and the worst path of each class
 at 833.3 ps) before it is routed in detail. The record is ``runs/release15.rst``.
 
+Release 1.6, scan capture and test hand-off
+-------------------------------------------
+
+Release 1.6 completes the block's test hand-off on both layouts with the RTL of release 1.5. Until now sign-off timed
+scan shift only, the chain order existed only as a flow result, and no pattern had been through the chains of a
+final netlist. This release adds an at-speed capture mode to the four sign-off configurations, writes the chains and
+the test protocol as views, runs patterns serially through each final netlist, and measures the stuck-at coverage
+of each. The functional limits, the power goals, the frame and pins of each layout and the locked testbench stay.
+
+Test protocol
+~~~~~~~~~~~~~
+
+The tester holds ``test_mode`` high for the whole test and both reset pins high (inactive) from the first load to
+the last unload. The synchronizers still sample the pins, but ``test_mode`` selects the pins over the synchronized
+resets, so the six synchronizer flops, which are off the chains, never reach another flop. A test starts with
+``test_setup``, which sets ``test_mode`` and ``test_scan_en`` high and both resets high before the first load.
+
+Each pattern has three phases.
+
+.. list-table:: Test protocol, one pattern
+   :header-rows: 1
+
+   * - Phase
+     - ``test_scan_en``
+     - ``clk``
+     - ``reg_clk``
+     - Ports
+   * - Load (overlaps the previous unload)
+     - 1
+     - one pulse each 10 ns cycle, rising at 5 ns
+     - with ``clk``
+     - scan inputs applied at the start of a cycle, scan outputs strobed before its rising edge
+   * - Capture, dead cycle
+     - 0
+     - low for 10 ns
+     - low
+     - the pattern's primary inputs applied at its start, the primary outputs strobed at its end
+   * - Capture, launch and capture
+     - 0
+     - two pulses one core period apart (888.8 ps or 833.3 ps)
+     - low
+     - inputs held
+   * - Capture, register side
+     - 0
+     - low
+     - one pulse at least 5 ns after the capture pulse of ``clk``
+     - inputs held
+   * - Unload (overlaps the next load)
+     - 1, after a second dead cycle
+     - as in load
+     - as in load
+     - as in load
+
+- Load and unload take as many cycles as the longest chain (1,172 flops). A shorter chain takes padding bits
+  first, and its scan output is read for its own length only.
+- Capture is launch-off-capture on ``clk``. The launch pulse comes a full dead cycle after the last shift edge, so
+  the scan enable has 10 ns to settle and is never timed at speed. The second pulse captures what the first
+  launched, one core period later. ``reg_clk`` captures once, well apart from ``clk``, so the register handshake
+  crossings carry static data in both directions: the ``reg_clk`` flops hold their loaded values through both
+  ``clk`` pulses, and the ``clk`` flops hold theirs when ``reg_clk`` pulses.
+- The clock gates take their test enable from ``test_scan_en``. It is low in capture, so each gate opens only where
+  its functional enable, computed from the loaded state, is high, and a gated flop otherwise keeps its loaded value.
+  The same holds for the BIST gate, and BIST runs or waits as its loaded state says.
+- The SRAMs are neither initialized nor protected for scan: their wrapper gates open in shift, when the chains drive
+  every SRAM input, and in capture they read or write as the loaded state says. Every SRAM read-data bit is
+  therefore unknown in every pattern. A flop that captures a value that depends on read data is masked at unload,
+  and logic that feeds only SRAM inputs is never observed. The SRAMs themselves are tested by BIST.
+- Each chain has a fixed inversion from its scan input to each flop, since an SDFH flop stores the complement of
+  what it shows at QN and hold repair may add inverters. The chain view gives the parity of every flop to both ends.
+
+Capture timing
+~~~~~~~~~~~~~~
+
+Capture is a fourth mode, ``capture``, in all four sign-off configurations, from ``constraints/cbe_capture.sdc`` at
+each grade. It times ``clk`` at the grade's core period (888.8 ps or 833.3 ps) and ``reg_clk`` at its 5 ns, with the
+functional uncertainties (27 ps setup, 8 ps hold) and 5% OCV, at SS for setup and at SS and FF for hold. The locked
+limits name no clock in this mode, so each configuration gives the two periods as clock entries for ``capture``.
+
+- ``test_mode`` is held at 1 and ``test_scan_en`` at 0 by case analysis. The functional paths are timed as in
+  ``func``, with the synchronizer bypass selected in place of the synchronizers.
+- Both reset pins are held at 1 by case analysis, because the protocol holds them there. The scan testbench fails any
+  pattern that changes either one in capture. The bypass from the pins is timed in ``shift`` as before.
+- The crossings keep the functional bounds of one core period with no hold relation, which the protocol's spacing of
+  at least 5 ns between the two clocks' pulses covers.
+- Ports keep the functional budgets. The tester applies the inputs in the dead cycle and strobes the outputs before
+  the launch pulse, so these budgets are tighter than the protocol needs.
+
+Capture adds no path to ``func``: it differs only in the reset selection, which it holds constant. The layout
+flow's constraints leave both test controls free and already cover it, so the flow needs no new repair step unless
+sign-off shows a miss in ``capture``.
+
+Fault model and coverage target
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fault model is single stuck-at 0 and 1 on every pin of every cell of each final netlist, the SRAM macros' pins
+and the clock tree included, collapsed by the usual equivalences (a simple gate's controlling input value with its
+output, and a net with one load, whose driver pin and load pin are one fault). Faults fall into these classes:
+
+.. list-table:: Fault classes
+   :header-rows: 1
+
+   * - Class
+     - Rule
+     - Counted as
+   * - Detected
+     - a pattern shows the fault at a scan flop or a strobed output whose expected value is known
+     - testable, detected
+   * - Detected by the chain test
+     - the fault stops or changes every shift through a chain (clock tree, scan inputs and outputs, scan-path buffers,
+       ``test_scan_en`` stuck at 0)
+     - testable, detected
+   * - Tied
+     - a stuck value equal to the value that a tie cell holds
+     - untestable
+   * - Blocked by the test controls
+     - the fault needs ``test_mode`` low or a reset pin low in capture, or its only path runs through a side that the
+       held controls block
+     - untestable
+   * - Behind the SRAMs
+     - the fault is observable only at SRAM inputs, or controllable only through SRAM read data
+     - untestable
+   * - Synchronizers
+     - a pin of a reset synchronizer flop or of the mux input that ``test_mode`` deselects
+     - untestable
+   * - Unused
+     - no path from the fault to any observed flop or port (spare cells and unread outputs)
+     - untestable
+   * - Not detected
+     - testable, and no pattern found
+     - testable, missed
+
+Each untestable class is found structurally by the fault simulator's rules, not assumed. The coverage figure is the
+detected faults over the testable ones. The target is 98% of the testable collapsed faults at each layout. Every flop
+of the data path and control is on a chain, the SRAM shadows and the held controls are counted apart, and what
+remains is combinational logic between scan flops, for which 98% is the usual production bar. Plain coverage, over
+every collapsed fault, is given beside it. The same patterns serve both grades, since stuck-at detection does not
+depend on the period.
+
+Fault simulation and pattern generation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project writes its own fault simulator and pattern generator in ``scripts/``. The open test generators that the
+registries offer were seen not to finish a design of 2,700 cells in four minutes on this machine, against 45,000
+cells here, and none reads ASAP7's Liberty functions and scan structure as they stand. The simulator reads the final
+netlist, the kit's Liberty functions and the chain view, simulates 64 patterns a machine word in three values
+(0, 1, unknown), follows the protocol's capture sequence frame by frame (strobe, ``clk``, ``clk``, ``reg_clk``, with
+the clock gates' enables), and propagates each fault only through its fanout, dropping it once detected. Patterns are
+random first, and only those that detect new faults are kept. A deterministic top-off for the faults that random
+patterns miss is the second attempt if the target is not met. The kept patterns are written in the pattern format
+of the test views and run serially through the final netlists in the simulator.
+
+Scan views
+~~~~~~~~~~
+
+``make views`` and ``make compact-views`` write beside the other views, for each layout:
+
+- ``cbe.scan_chains`` (``cbe_compact.scan_chains``): each chain's scan input and output port, clock and length, and
+  its flops in order from the scan input, each with its inversion parity to both ports. The format is documented in
+  the integration notes. The layout tool writes no SCANDEF, since the chains are stitched by the project's own script.
+- ``cbe_1125.stil`` and ``cbe_1200.stil`` (and ``cbe_compact_*``): the protocol above in STIL, with the chains as scan
+  structures, the shift and capture timing of the grade, and the load, unload and capture procedures.
+
+Both are read back against an independent trace of the final netlist.
+
+Layout changes
+~~~~~~~~~~~~~~
+
+The layout flow's constraints take the reset pins' paths through the synchronizer bypass out of setup repair, since
+the bypass carries a reset only in scan shift. Until this release that false path also covered the synchronizers'
+first stages, so no repair step timed them. It now names the bypass's endpoints only, and the first stages keep the
+functional bound of one core period. The timing-driven placer sees the new paths, so both layouts move from the
+first global placement on. Both are release 1.6's layouts, signed off again at both grades with every goal of their
+configurations, release 1.5's power goals for the derivative included. Every DRC window that holds standard-cell
+rows is drawn on both.
+
 Reference model and test vectors
 --------------------------------
 
