@@ -24,8 +24,10 @@ if {![info exists ::timing_view] || !$::timing_view} {
 set_load 5 [all_outputs]
 
 # TEST CONTROLS
-# Scan enable and test mode are static in every mode: low in functional use and BIST, high in scan shift.
-set_case_analysis $test_level [get_ports {test_mode test_scan_en}]
+# Scan enable and test mode are static in every mode: low in functional use and BIST, high in scan shift. Capture
+# holds test mode high and the scan enable low.
+set_case_analysis $test_level [get_ports test_mode]
+set_case_analysis $scan_level [get_ports test_scan_en]
 
 # Port budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl

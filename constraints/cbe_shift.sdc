@@ -1,4 +1,5 @@
 set test_level 1
+set scan_level 1
 
 # The flow reads a copy of this file from its results folder, so the shared part is also looked for beside the
 # file that SDC_FILE names.

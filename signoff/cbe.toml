@@ -28,6 +28,26 @@ name = "mbist"
 sdc = ["constraints/cbe_mbist.sdc"]
 vars = { CBE_GRADE = "1125" }
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/cbe_capture.sdc"]
+vars = { CBE_GRADE = "1125" }
+
+# CAPTURE CLOCKS
+# The locked limits name no clock in capture. Launch and capture pulses of clk come one core period apart, and
+# reg_clk keeps its functional period, both with the functional uncertainties.
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["capture"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
 # GOALS
 # Power of release 1.4: the virus run at least 10% below release 1.3's 42.17 mW at 1.125 GHz
 [[goal]]

@@ -21,17 +21,19 @@ ports = ["test_scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement; only the scan enable selects what was inserted, so test_mode, which the RTL has, stays free"
 
-# PORTS IN SHIFT
-# The locked budgets name func and mbist only, so shift keeps the functional budgets at its 10 ns clock
+# PORTS IN SHIFT AND CAPTURE
+# The locked budgets name func and mbist only, so shift keeps the functional budgets at its 10 ns clock. Capture
+# keeps them too: the tester applies the inputs before the launch pulse and strobes the outputs before it, so the
+# functional budgets bound these ports more tightly than the test protocol needs.
 [[timing.port]]
 name = ["in_*", "out_*", "dec_*", "rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.356]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "reg_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 

@@ -31,6 +31,26 @@ name = "mbist"
 sdc = ["constraints/cbe_mbist.sdc"]
 vars = { CBE_GRADE = "1200" }
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/cbe_capture.sdc"]
+vars = { CBE_GRADE = "1200" }
+
+# CAPTURE CLOCKS
+# The locked limits name no clock in capture. Launch and capture pulses of clk come one core period apart, and
+# reg_clk keeps its functional period, both with the functional uncertainties.
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 0.8333
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["capture"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
 # GOALS
 # Power of the compact derivative: the virus run no higher than release 1.4's 37.99 mW at 1.2 GHz
 [[goal]]
