@@ -22,5 +22,20 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register 0 [get_ports reg_rst_n]
 set_input_delay {*}$core 0 -add_delay [get_ports reg_rst_n]
 # The bypass carries a reset only in scan, where both clocks run at 10 ns, and sign-off checks its setup there. At
-# the core period it would join the asynchronous clocks at their closest edges.
-set_false_path -setup -from [get_ports {rst_n reg_rst_n}]
+# the core period it would join the asynchronous clocks at their closest edges. The synchronizers' first stages
+# are left out, so that they keep the bound of one core period from the functional constraints.
+set first_stages {}
+foreach pin [concat $core_reset_sync $port_reset_sync] {
+    lappend first_stages [get_full_name $pin]
+}
+set bypass_ends {}
+foreach pin [get_fanout -from [get_ports {rst_n reg_rst_n}] -endpoints_only] {
+    if {[get_full_name $pin] ni $first_stages} {
+        lappend bypass_ends $pin
+    }
+}
+if {[llength $bypass_ends] == 0} {
+    error "the reset pins reach no flop through the synchronizer bypass"
+}
+# Reset pins through the bypass only: set up in scan shift, as above
+set_false_path -setup -from [get_ports {rst_n reg_rst_n}] -to $bypass_ends

@@ -49,7 +49,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil -o check-klayout
 
 .PHONY: floorplan place cts grt route finish layout_stages view_files check_views ir_map ir_map_signoff \
-  check_floorplan mode_timing images congestion_map clean_flow
+  check_floorplan mode_timing reset_timing images congestion_map clean_flow
 
 # The placed design after global placement (scan flops in, chains stitched) is what the floorplan check holds
 CHECK_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
@@ -62,7 +62,7 @@ IMAGE_WIDTH ?= 3000
 # layout as it is, and one that changes it redoes every stage. The flow tracks neither the files that its
 # constraints source nor its own settings and hooks, so the constraint copy ends with their checksums, and a change
 # to any of them also redoes every stage, as does another speed grade.
-FLOW_REPORT_SCRIPTS := images.tcl ir_map.tcl mode_timing.tcl netlist.tcl views.tcl check_views.tcl congestion_map.tcl
+FLOW_REPORT_SCRIPTS := images.tcl ir_map.tcl mode_timing.tcl reset_timing.tcl netlist.tcl views.tcl check_views.tcl congestion_map.tcl
 FLOW_SOURCES := $(filter-out $(SDC),$(wildcard $(PROJECT_ROOT)/constraints/*.sdc)) \
   $(sort $(PROJECT_ROOT)/flow/config.mk $(FLOW_CONFIG)) \
   $(filter-out $(addprefix $(PROJECT_ROOT)/flow/,$(FLOW_REPORT_SCRIPTS)), \
@@ -128,7 +128,7 @@ VIEWS_DIR    ?= $(PROJECT_ROOT)/build/views
 # A derivative layout names its view files after itself, and the cell inside stays cbe
 VIEW_NAME    ?= cbe
 VIEW_CORNERS := slow fast
-VIEW_MODES   := func shift mbist
+VIEW_MODES   := func shift mbist capture
 VIEW_RESULTS ?= $(FLOW_RESULTS)
 FINAL        := $(VIEW_RESULTS)/6_final
 VIEW_SCRIPT  := $(PROJECT_ROOT)/flow/views.tcl
@@ -245,13 +245,18 @@ check_floorplan:
 
 # Setup and hold at both corners in each mode, on the database of one stage
 MODE_SDCS ?= $(wildcard $(PROJECT_ROOT)/constraints/cbe_func.sdc $(PROJECT_ROOT)/constraints/cbe_mbist.sdc \
-  $(PROJECT_ROOT)/constraints/cbe_shift.sdc)
+  $(PROJECT_ROOT)/constraints/cbe_shift.sdc $(PROJECT_ROOT)/constraints/cbe_capture.sdc)
 MODE_STAGE ?= 3_place
 mode_timing:
 	for sdc in $(MODE_SDCS); do \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mode_timing.tcl MODE_STAGE=$(MODE_STAGE) \
 	    RUN_LOG_NAME_STEM=timing_$(MODE_STAGE)_$$(basename $$sdc .sdc) MODE_SDC=$$sdc || exit 1; \
 	done
+
+# The reset synchronizers' first stages under the flow's own constraints, on the database of one stage
+reset_timing:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/reset_timing.tcl MODE_STAGE=$(MODE_STAGE) \
+	  RUN_LOG_NAME_STEM=reset_timing_$(MODE_STAGE)
 
 # Pictures are drawn by OpenROAD from the DEF
 images:
