@@ -112,13 +112,32 @@ nC resolution
 -------------
 
 Blocks arrive in syntax order, so the left and upper neighbours inside the macroblock are always known before the
-block. Neighbours outside it come from the previous winner (left) and the above-row buffer (top). Both are ready about
-16 cycles after the previous macroblock's last beat, once its decision is made, its bottom edge written and this
-macroblock's column read. Blocks of the macroblock's first candidate that arrive earlier and need an outside count
-(luma 0, 1, 2, 4, 5, 8, 10, the Intra16x16 DC and chroma AC 0, 1, 2) keep their four ``coeff_token`` lengths in a
-deferred table, and are resolved one a cycle once the counts are in. A candidate is at least 26 beats long, so every
-deferred block is resolved long before its candidate ends, and the skip run and the predicted QP are also known by
-then. The lanes never wait.
+block. Neighbours outside it come from the previous winner (left) and the above-row buffer (top). The blocks with an
+outside neighbour are the Intra16x16 DC (which takes luma 0's), luma 0, 1, 2, 4, 5, 8 and 10, and chroma AC 0, 1 and 2
+of each component. A block needs the outside count only when that macroblock is available.
+
+The outside counts are in at the resolver four cycles after the previous decision, once its bottom edge is written and
+this macroblock's column read, or four cycles after the macroblock's first beat if that comes later. Counted on the
+beat bus, the decision comes 13 cycles after the previous macroblock's last beat (section Decision latency), and a
+block is in the resolver 7 cycles after its beat. A block therefore waits when it needs an available outside count and
+its beat comes no more than 9 cycles after the previous macroblock's last beat. Only the first nine beats of a
+macroblock can come that early, and among them only the DC and luma 0, 1, 2, 4, 5 and 8 (``in_blk`` 0, 1, 2, 3, 5, 6
+and 9) have an outside neighbour. Luma 8 comes that early only in a candidate without the DC block. These seven
+positions have an entry each in a deferred table. The beat of luma 10 comes 11 cycles after the previous last beat at
+the earliest, so it reaches the resolver one cycle after the counts, and the beats of chroma AC 0 to 2 come at 19 or
+later. These blocks are resolved in the pipeline like every other block. A three-lane build sends its beats no faster,
+so the same seven entries serve it.
+
+A block that waits leaves the block port with zero bits, and its entry keeps its four ``coeff_token`` lengths, its
+other bits and its nonzero flag. From the cycle the counts are in, one entry a cycle is read, lowest position first,
+and its length leaves the deferred port two cycles later. A candidate is at least 26 beats long, so every deferred
+block of a good candidate is resolved long before its last block, and the skip run and the predicted QP are also known
+by then. The lanes never wait.
+
+A disqualified candidate can break the order. A later copy of a position that also waits takes the entry, so one
+result leaves, the later copy's. The candidate's last block clears the entries still held, and an entry read in that
+cycle gives no result. A block whose inside neighbour the candidate never sent reads an earlier candidate's count, so
+its length is not defined.
 
 The above-row buffer is two SRAMs. Column ``x`` uses bank ``x[0]``, address ``x[8:1]``, and each word holds the
 winner's counts of luma blocks 10, 11, 14, 15 and chroma AC blocks Cb 2, 3 and Cr 2, 3, at 5 bits each. The write of

@@ -93,6 +93,7 @@ module cbe_decide_tb;
     int bits;
     bit nonzero;
     bit bad;
+    bit last;
   endclass
 
   Macroblock  macroblocks [$];
@@ -128,6 +129,8 @@ module cbe_decide_tb;
   int cover_first_beat_near_win = 0;
   int cover_duplicate_win = 0;
   int cover_overtaken = 0;
+  int cover_replaced = 0;
+  int cover_dropped = 0;
   int cover_skip_off_cheapest = 0;
   int cover_skip_off_winner = 0;
   int errors = 0;
@@ -223,6 +226,7 @@ module cbe_decide_tb;
       int own_cb [4];
       int own_cr [4];
       int bits [27];
+      bit sent [24];          // luma 0-15, Cb AC 16-19, Cr AC 20-23 sent so far in the candidate
       bit luma_nonzero [4];
       bit any_luma;
       bit dc_nonzero;
@@ -247,8 +251,12 @@ module cbe_decide_tb;
       for (int b = 0; b < 27; b++) begin
         bits[b] = 0;
       end
+      for (int e = 0; e < 24; e++) begin
+        sent[e] = 0;
+      end
 
-      // Block lengths in arrival order, with nC from the counts known so far
+      // Block lengths in arrival order, with nC from the counts known so far. A disqualified candidate that skips a
+      // block leaves its neighbours' lengths open (-1), since the resolver then reads an earlier candidate's count.
       for (int n = 0; n < c.beats; n++) begin
         int  blk = c.blk[n];
         bit  a_avail = 0;
@@ -257,6 +265,7 @@ module cbe_decide_tb;
         int  b = 0;
         int  nc_class;
         int  group;
+        bit  open = 0;
 
         if (blk <= 16) begin
           int i = (blk == 0) ? 0 : blk - 1;
@@ -265,6 +274,7 @@ module cbe_decide_tb;
           if (x > 0) begin
             a_avail = 1;
             a = own_luma[luma_index(x - 1, y)];
+            open |= !sent[luma_index(x - 1, y)];
           end else begin
             a_avail = mb.left_avail;
             a = left_luma[luma_index(3, y)];
@@ -272,6 +282,7 @@ module cbe_decide_tb;
           if (y > 0) begin
             b_avail = 1;
             b = own_luma[luma_index(x, y - 1)];
+            open |= !sent[luma_index(x, y - 1)];
           end else begin
             b_avail = mb.top_avail;
             b = above_luma[mb.x][luma_index(x, 3)];
@@ -284,6 +295,7 @@ module cbe_decide_tb;
           if (x > 0) begin
             a_avail = 1;
             a = comp ? own_cr[j - 1] : own_cb[j - 1];
+            open |= !sent[(comp ? 20 : 16) + j - 1];
           end else begin
             a_avail = mb.left_avail;
             a = comp ? left_cr[1 + 2 * y] : left_cb[1 + 2 * y];
@@ -291,6 +303,7 @@ module cbe_decide_tb;
           if (y > 0) begin
             b_avail = 1;
             b = comp ? own_cr[j - 2] : own_cb[j - 2];
+            open |= !sent[(comp ? 20 : 16) + j - 2];
           end else begin
             b_avail = mb.top_avail;
             b = comp ? above_cr[mb.x][x + 2] : above_cb[mb.x][x + 2];
@@ -300,7 +313,7 @@ module cbe_decide_tb;
         nc_class = class_of(nc_of(a_avail, a, b_avail, b));
         group = group_of(blk);
         bits[blk] = c.token[n][nc_class] + c.rest[n];
-        c.expected_block_bits[n] = bits[blk];
+        c.expected_block_bits[n] = open ? -1 : bits[blk];
         c.expected_sum[group] += bits[blk];
         c.expected_nonzero[group] |= c.tc[n] != 0;
 
@@ -311,10 +324,13 @@ module cbe_decide_tb;
 
         if ((blk >= 1) && (blk <= 16)) begin
           own_luma[blk - 1] = c.tc[n];
+          sent[blk - 1] = 1;
         end else if ((blk >= 19) && (blk <= 22)) begin
           own_cb[blk - 19] = c.tc[n];
+          sent[blk - 3] = 1;
         end else if (blk >= 23) begin
           own_cr[blk - 23] = c.tc[n];
+          sent[blk - 3] = 1;
         end
       end
 
@@ -621,6 +637,7 @@ module cbe_decide_tb;
         block.bits = c.expected_block_bits[n];
         block.nonzero = c.tc[n] != 0;
         block.bad = c.bad;
+        block.last = n == c.beats - 1;
         expected_blocks.push_back(block);
       end
     end
@@ -862,9 +879,9 @@ module cbe_decide_tb;
 
   // A disqualified Intra16x16 candidate repeats luma block 2 (in_blk 3, ERR_ORDER) in each macroblock of a row. Its
   // first copy waits for the left count, and the second follows after a hold that grows by a cycle from macroblock
-  // to macroblock, so that in some macroblocks the second copy passes without waiting while the first still waits.
-  // The copies differ in their nonzero flags, which alternate from macroblock to macroblock, and so in their
-  // lengths. A good candidate follows and wins.
+  // to macroblock. After holds of up to four cycles the second copy waits too and takes the entry, and after five to
+  // seven it passes without waiting while the first still waits. The copies differ in their nonzero flags, which
+  // alternate from macroblock to macroblock, and so in their lengths. A good candidate follows and wins.
   localparam int REPEAT_HOLDS = 16;
 
   function automatic void add_repeated_position_case();
@@ -899,6 +916,41 @@ module cbe_decide_tb;
         mb.cands.push_back(twice);
       end
       mb.cands.push_back(good);
+      add_macroblock(mb);
+    end
+  endfunction
+
+  // Three rows of back-to-back macroblocks, each a coded candidate sent without a pause. Luma 8 (in_blk 9) is then
+  // the last block to come before the outside counts, and luma 10 (in_blk 11) reaches the resolver one cycle after
+  // they are in, with no deferred entry of its own. The four token lengths of each block differ, so a block resolved
+  // with the wrong counts leaves with the wrong length.
+  localparam int EDGE_WIDTH = 4;
+
+  function automatic void add_edge_timing_case();
+    build_slice_start = 0;
+    build_slice_qp = 30;
+    build_slice_inter = 0;
+    for (int i = 0; i < 3 * EDGE_WIDTH; i++) begin
+      Macroblock mb = new();
+      Candidate  c = new_candidate(pick(0, 7), 0, 70, 30);
+      mb.index = i;
+      mb.width = EDGE_WIDTH;
+      mb.x = i % EDGE_WIDTH;
+      mb.slice_first = i == 0;
+      mb.left_avail = mb.x > 0;
+      mb.top_avail = i >= EDGE_WIDTH;
+      mb.slice_qp = 30;
+      mb.slice_inter = 0;
+      mb.gap = 0;
+      c.steady = 1;
+      for (int n = 0; n < c.beats; n++) begin
+        if ((c.blk[n] != 17) && (c.blk[n] != 18)) begin
+          for (int k = 0; k < 4; k++) begin
+            c.token[n][k] = 1 + 4 * k + pick(0, 3);
+          end
+        end
+      end
+      mb.cands.push_back(c);
       add_macroblock(mb);
     end
   endfunction
@@ -1281,80 +1333,222 @@ module cbe_decide_tb;
   end
 
   // DEFERRED PORT
-  // A block that leaves the block port with zero bits waits for an outside count. Its own length and nonzero flag
-  // must then leave the deferred port before its candidate ends, once, with its candidate and group. A disqualified
-  // candidate may drop what still waits at its last block. The entry is read two cycles before its result leaves,
-  // so a later copy of the position that went out at least two cycles earlier had passed the entry before the read.
-  class Waiting;
-    BlockRecord block;
-    longint     overtaken = -1;    // cycle when a later copy of its position went out without waiting
-  endclass
+  // Every wait is predicted from the beat times. A macroblock's outside counts serve the blocks that are in the
+  // resolver from COUNTS_AFTER_DECISION cycles after the previous decision (LATENCY cycles after the previous
+  // macroblock's last beat) or after its own first beat, whichever is later, and a block is in the resolver
+  // RESOLVER_DELAY cycles after its beat. A block that needs an available outside count and comes earlier waits: it
+  // leaves the block port with zero bits, and its position's entry keeps it in place of an earlier copy of the
+  // position (only a disqualified candidate repeats one). Every other block leaves with its length. From the cycle
+  // the counts are in, one entry a cycle is read, lowest position first, and its length and flag leave the deferred
+  // port two cycles later. A disqualified candidate's last block clears the entries, and an entry read in that
+  // block's cycle gives no result. The model steps in resolver cycles, one behind the block port.
+  localparam int RESOLVER_DELAY = 7;
+  localparam int COUNTS_AFTER_DECISION = 4;
 
-  Waiting waiting [$];
+  typedef struct {
+    longint counts_in;    // resolver cycle from which the macroblock's outside counts serve
+    bit     waits;
+  } arrival_t;
 
-  function automatic string waiting_list();
+  arrival_t   arrivals [$];
+  bit         entry_held [7] = '{default: 0};
+  BlockRecord entry_block [7];
+  longint     entry_overtaken [7];    // resolver cycle when a later copy of the position passed without waiting
+  longint     entries_counts_in = 0;
+  BlockRecord result_blocks [$];
+  longint     result_due [$];
+  longint     previous_mb_end = -1000;
+  longint     mb_previous_end = -1000;
+  longint     mb_first_beat = 0;
+  bit [6:0]   defer_gate_due = '0;    // a deferral in the resolver one cycle back, by entry
+
+  // Cycles from the previous macroblock's last beat, for blocks that need an outside count
+  int edge_latest_wait [27] = '{default: -1};
+  int edge_earliest_pass [27] = '{default: -1};
+
+  function automatic bit needs_outside(logic [4:0] blk, bit left_avail, bit top_avail);
+    int x;
+    int y;
+    if (blk <= 5'd16) begin
+      x = luma_x((blk == 5'd0) ? 0 : int'(blk) - 1);
+      y = luma_y((blk == 5'd0) ? 0 : int'(blk) - 1);
+    end else if (blk >= 5'd19) begin
+      x = ((int'(blk) - 19) % 4) & 1;
+      y = ((int'(blk) - 19) % 4) >> 1;
+    end else begin
+      return 0;
+    end
+    return ((x == 0) && left_avail) || ((y == 0) && top_avail);
+  endfunction
+
+  function automatic string block_text(BlockRecord block);
+    return $sformatf("candidate %0d in_blk %0d (%0d bits, nonzero %0b)", block.cand, block.blk, block.bits,
+                     block.nonzero);
+  endfunction
+
+  function automatic string entry_list();
     string list = "";
-    foreach (waiting[w]) begin
-      list = {list, $sformatf(" (candidate %0d in_blk %0d, %0d bits, nonzero %0b)", waiting[w].block.cand,
-                              waiting[w].block.blk, waiting[w].block.bits, waiting[w].block.nonzero)};
+    for (int e = 0; e < 7; e++) begin
+      if (entry_held[e]) begin
+        list = {list, " ", block_text(entry_block[e])};
+      end
     end
     return (list == "") ? " none" : list;
   endfunction
 
+  // Arrivals
   always @(posedge clk) begin
+    if (rst_n && beat_valid) begin
+      arrival_t arrival;
+      longint   decision;
+      bit       needed;
+      int       after;
+      if (beat_mb_first) begin
+        mb_previous_end = previous_mb_end;
+        mb_first_beat = cycle;
+      end
+      decision = mb_previous_end + LATENCY;
+      needed = needs_outside(beat_blk, beat_left_avail, beat_top_avail);
+      arrival.counts_in = ((decision > mb_first_beat) ? decision : mb_first_beat) + COUNTS_AFTER_DECISION;
+      arrival.waits = needed && (cycle + RESOLVER_DELAY < arrival.counts_in);
+      after = int'(cycle - mb_previous_end);
+      if (arrival.waits && (after > edge_latest_wait[beat_blk])) begin
+        edge_latest_wait[beat_blk] = after;
+      end
+      if (needed && !arrival.waits
+          && ((edge_earliest_pass[beat_blk] < 0) || (after < edge_earliest_pass[beat_blk]))) begin
+        edge_earliest_pass[beat_blk] = after;
+      end
+      arrivals.push_back(arrival);
+      if (beat_mb_last) begin
+        previous_mb_end = cycle;
+      end
+    end
+  end
+
+  // Block port, resolver model and deferred port
+  always @(posedge clk) begin
+    defer_gate_due = '0;
     if (rst_n) begin
+      longint     now;
+      bit         have_block;
+      BlockRecord block;
+      arrival_t   arrival;
+      bit         due;
+      BlockRecord result;
+      bit         dropped;
+      int         picked;
+      int         e;
+      now = cycle - 1;
+      have_block = 0;
+      due = 0;
+      dropped = 0;
+
+      // Deferred port
+      if ((result_due.size() != 0) && (result_due[0] == cycle)) begin
+        due = 1;
+        result = result_blocks.pop_front();
+        void'(result_due.pop_front());
+      end
+      if (deferred_valid && !due) begin
+        fail({$sformatf("deferred result of candidate %0d group %0d with %0d bits and nonzero %0b when none was due;",
+                        deferred_cand, deferred_group, deferred_bits, deferred_nonzero),
+              " entries:", entry_list()});
+      end else if (!deferred_valid && due) begin
+        fail({"no deferred result for ", block_text(result)});
+      end else if (due && ((deferred_cand != 3'(result.cand)) || (deferred_group != 3'(result.group))
+                           || ((result.bits >= 0) && (deferred_bits != 11'(result.bits)))
+                           || (deferred_nonzero != result.nonzero))) begin
+        fail({$sformatf("deferred result of candidate %0d group %0d with %0d bits and nonzero %0b, expected ",
+                        deferred_cand, deferred_group, deferred_bits, deferred_nonzero), block_text(result)});
+      end
+
+      // The block in the resolver one cycle back
       if (block_valid) begin
-        if (expected_blocks.size() == 0) begin
+        if ((expected_blocks.size() == 0) || (arrivals.size() == 0)) begin
           fail("block with none expected");
         end else begin
-          BlockRecord block;
+          have_block = 1;
           block = expected_blocks.pop_front();
+          arrival = arrivals.pop_front();
           if (block_cand != 3'(block.cand)) begin
             fail($sformatf("block of candidate %0d, expected %0d", block_cand, block.cand));
           end
-          if ((block_bits == 11'd0) && (block.bits != 0)) begin
-            Waiting entry;
-            entry = new();
-            entry.block = block;
-            waiting.push_back(entry);
-          end else begin
-            foreach (waiting[w]) begin
-              if ((waiting[w].block.blk == block.blk) && (waiting[w].overtaken < 0)) begin
-                waiting[w].overtaken = cycle;
-              end
+          if (block_nonzero != block.nonzero) begin
+            fail({$sformatf("block left with nonzero %0b, expected ", block_nonzero), block_text(block)});
+          end
+        end
+      end
+
+      // A disqualified candidate's last block drops the entries, or else an entry is read once the counts are in
+      if (have_block && block.last && block.bad) begin
+        for (int k = 0; k < 7; k++) begin
+          if (entry_held[k]) begin
+            cover_dropped++;
+            entry_held[k] = 0;
+          end
+        end
+        dropped = 1;
+      end
+      picked = -1;
+      for (int k = 6; k >= 0; k--) begin
+        if (entry_held[k]) begin
+          picked = k;
+        end
+      end
+      if (!dropped && (picked >= 0) && (now >= entries_counts_in)) begin
+        result_blocks.push_back(entry_block[picked]);
+        result_due.push_back(cycle + 1);
+        if ((entry_overtaken[picked] >= 0) && (now > entry_overtaken[picked])) begin
+          cover_overtaken++;
+        end
+        entry_held[picked] = 0;
+      end
+
+      if (have_block) begin
+        e = defer_entry(5'(block.blk));
+        if (arrival.waits && (e < 0)) begin
+          fail({"the resolver has no entry for a block that comes before its outside counts: ", block_text(block)});
+        end else if (arrival.waits) begin
+          if (block_bits != 11'd0) begin
+            fail({$sformatf("block left with %0d bits while it waits: ", block_bits), block_text(block)});
+          end
+          if (!dropped) begin
+            if (entry_held[e]) begin
+              cover_replaced++;
+            end
+            entry_held[e] = 1;
+            entry_block[e] = block;
+            entry_overtaken[e] = -1;
+            entries_counts_in = arrival.counts_in;
+          end
+          defer_gate_due[e] = 1'b1;
+        end else begin
+          if ((block.bits >= 0) && (block_bits != 11'(block.bits))) begin
+            fail({$sformatf("block left with %0d bits, expected ", block_bits), block_text(block)});
+          end
+          if ((e >= 0) && entry_held[e] && (entry_overtaken[e] < 0)) begin
+            entry_overtaken[e] = now;
+          end
+        end
+
+        // A good candidate ends with nothing held and no result still to come
+        if (block.last && !block.bad) begin
+          if (due) begin
+            fail({"deferred result in the cycle of its candidate's last block: ", block_text(result)});
+          end
+          for (int k = 0; k < 7; k++) begin
+            if (entry_held[k]) begin
+              fail({"candidate ended with a block still waiting: ", block_text(entry_block[k])});
+              entry_held[k] = 0;
             end
           end
-        end
-      end
-      if (deferred_valid) begin
-        int found;
-        found = -1;
-        foreach (waiting[w]) begin
-          if ((found < 0) && (deferred_cand == 3'(waiting[w].block.cand))
-              && (deferred_group == 3'(waiting[w].block.group)) && (deferred_bits == 11'(waiting[w].block.bits))
-              && (deferred_nonzero == waiting[w].block.nonzero)) begin
-            found = w;
+          if (result_due.size() != 0) begin
+            fail({"deferred result due after its candidate ended: ", block_text(result_blocks[0])});
+            result_blocks.delete();
+            result_due.delete();
           end
         end
-        if (found < 0) begin
-          fail({$sformatf("deferred result of candidate %0d group %0d with %0d bits and nonzero %0b", deferred_cand,
-                          deferred_group, deferred_bits, deferred_nonzero),
-                " matches no waiting block; waiting:", waiting_list()});
-        end else begin
-          if ((waiting[found].overtaken >= 0) && (cycle - waiting[found].overtaken >= 2)) begin
-            cover_overtaken++;
-          end
-          waiting.delete(found);
-        end
-      end
-      if (cand_done) begin
-        foreach (waiting[w]) begin
-          if (!waiting[w].block.bad) begin
-            fail($sformatf("candidate %0d ended with in_blk %0d still waiting", waiting[w].block.cand,
-                           waiting[w].block.blk));
-          end
-        end
-        waiting.delete();
       end
     end
   end
@@ -1672,10 +1866,6 @@ module cbe_decide_tb;
       gate_load[0][GATE_ACCESS] = win_valid;
       gate_load[0][GATE_OUTSIDE] = win_valid || bist_select;
 
-      // A block that waited goes out with zero bits, and its entry was written one cycle before
-      if (block_valid && (block_bits == 11'd0) && (history_depth >= 9) && (defer_entry(bus_history[8].blk) >= 0)) begin
-        gate_load[1][GATE_DEFER + defer_entry(bus_history[8].blk)] = 1'b1;
-      end
       gate_load[2][GATE_LATE] = deferred_valid;
 
       // Loads in u_decide, along its pipeline from cand_done
@@ -1695,6 +1885,12 @@ module cbe_decide_tb;
     gate_edges[2] = gate_edges[1];
     gate_edges[1] = gate_edges[0];
     gate_edges[0] = gate_clock;
+
+    // A deferral comes from the deferred port's model as its block leaves, and its entry loaded one cycle before
+    for (int e = 0; e < 7; e++) begin
+      if (defer_gate_due[e]) gate_load[1][GATE_DEFER + e] = 1'b1;
+    end
+
     for (int g = 0; g < GATES; g++) begin
       if (gate_idle[g]) begin
         gate_idle_checks[g]++;
@@ -1760,6 +1956,7 @@ module cbe_decide_tb;
     add_skip_run_slice_case();
     add_skip_disable_case();
     add_repeated_position_case();
+    add_edge_timing_case();
     add_picture(1, 40, 10, 8);
     add_short_macroblock();
     build_skip_disable = 1;
@@ -1863,6 +2060,10 @@ module cbe_decide_tb;
     if (cover_skip_off_cheapest == 0) fail("no skip under skip_disable was the cheapest candidate");
     if (cover_skip_off_winner == 0) fail("no macroblock of skips alone under skip_disable");
     if (cover_overtaken == 0) fail("no waiting block resolved after a later copy of its position went out");
+    if (cover_replaced == 0) fail("no waiting block replaced by a later copy of its position");
+    if (cover_dropped == 0) fail("no waiting block dropped by a disqualified candidate");
+    if (edge_latest_wait[9] != 9) fail("luma 8 never waited 9 cycles after the previous macroblock's last beat");
+    if (edge_earliest_pass[11] != 11) fail("luma 10 never came 11 cycles after the previous macroblock's last beat");
     if (expected_blocks.size() != 0) fail($sformatf("%0d blocks never left the block port", expected_blocks.size()));
 
     $display("macroblocks %0d, cycles %0d, ties %0d, disqualified winners %0d, skip winners %0d, wrapped deltas %0d",
@@ -1870,6 +2071,14 @@ module cbe_decide_tb;
     $display("skip_disable: %0d macroblocks with a cheaper skip left out, %0d won by a skip", cover_skip_off_cheapest,
              cover_skip_off_winner);
     $display("waiting blocks resolved after a later copy of their position went out: %0d", cover_overtaken);
+    $display("waiting blocks replaced by a later copy: %0d, dropped by a disqualified candidate: %0d", cover_replaced,
+             cover_dropped);
+    $display("latest wait of in_blk 0 1 2 3 5 6 9, cycles after the previous last beat: %0d %0d %0d %0d %0d %0d %0d",
+             edge_latest_wait[0], edge_latest_wait[1], edge_latest_wait[2], edge_latest_wait[3], edge_latest_wait[5],
+             edge_latest_wait[6], edge_latest_wait[9]);
+    $display("earliest of in_blk 11 19 20 21 23 24 25 that needs an outside count: %0d %0d %0d %0d %0d %0d %0d",
+             edge_earliest_pass[11], edge_earliest_pass[19], edge_earliest_pass[20], edge_earliest_pass[21],
+             edge_earliest_pass[23], edge_earliest_pass[24], edge_earliest_pass[25]);
     $display("deferred blocks by position %0d %0d %0d %0d %0d %0d %0d, two held %0d cycles, first beats near a decision %0d",
              cover_deferred[0], cover_deferred[1], cover_deferred[2], cover_deferred[3], cover_deferred[4],
              cover_deferred[5], cover_deferred[6], cover_two_held, cover_first_beat_near_win);
