@@ -135,4 +135,6 @@ Not checked
   after the previous macroblock's last beat, the hold sweep would miss the window and the bench would fail on its
   count rather than pass without the case.
 
-Since release 1.6 the decide unit bench models the deferred table exactly rather than taking a block that leaves with zero bits as one that waits; the record nc-deferred gives the new checks, and the mutant is still caught in both simulators.
+Since release 1.6 the decide unit bench models the deferred table exactly, rather than taking a block that leaves
+with zero bits as one that waits. The record nc-deferred gives the new checks, and the mutant is still caught in
+both simulators.
