@@ -162,7 +162,8 @@ switch $::env(CHECK_STEP) {
   constraints {
     # One mode's constraints with the netlist and the slow corner's SPEF: with VIEW_SDC the source constraints at the
     # grade, else the grade's view, which must match them. Either must read with no object that matches nothing and
-    # define both clocks. The source session runs first and keeps its counts for the view session to compare.
+    # define both clocks, and leave no register untimed. The source session releases the open clock gates as the view
+    # step does, runs first and keeps its counts for the view session to compare.
     set mode $::env(VIEW_MODE)
     set sdc [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "$views/$grade/${view_name}_$mode.sdc"}]
     set source [expr {[info exists ::env(VIEW_SDC)] ? "source" : "view"}]
@@ -182,6 +183,10 @@ switch $::env(CHECK_STEP) {
     set stream [open $sdc_log]
     set unmatched [regexp -all -line {not found|matches nothing|no such} [read $stream]]
     close $stream
+    source [file join [file dirname [info script]] .. scripts gate_constants.tcl]
+    if { $source == "source" && !$read_error } {
+      puts "[llength [release_open_gates]] enable pins of open clock gates set to unknown"
+    }
     set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
     sta::redirect_string_begin
     check_setup -verbose -unconstrained_endpoints
@@ -195,6 +200,11 @@ switch $::env(CHECK_STEP) {
       error "$sdc defines no clocks to compare"
     }
 
+    # Registers and macros without a setup check
+    set untimed [untimed_registers]
+    verdict [expr {![llength $untimed]}] registers_${mode}_$source \
+      [format "%d registers without a setup check at grade %s %s" [llength $untimed] $grade [lrange $untimed 0 5]]
+
     # The grade shows in the core period and, in every mode, in the bound on the register port crossings
     set crossing {}
     foreach {launch capture} {reg_clk clk clk reg_clk} {
@@ -205,7 +215,7 @@ switch $::env(CHECK_STEP) {
     if { ![llength $crossing] } {
       error "no path crosses between clk and reg_clk"
     }
-    set counts [dict create unconstrained $unconstrained \
+    set counts [dict create unconstrained $unconstrained untimed [llength $untimed] \
       setup [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
       hold [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
       period [format %.1f [get_property [get_clocks clk] period]] \
@@ -224,7 +234,7 @@ switch $::env(CHECK_STEP) {
       set reference [read $file]
       close $file
       set differences {}
-      foreach {item tolerance} {unconstrained 0 setup 0.5 hold 3 period 0 crossing 0.5} {
+      foreach {item tolerance} {unconstrained 0 untimed 0 setup 0.5 hold 3 period 0 crossing 0.5} {
         if { abs([dict get $counts $item] - [dict get $reference $item]) > $tolerance } {
           lappend differences "$item [dict get $counts $item] against [dict get $reference $item]"
         }

@@ -134,6 +134,7 @@ FINAL        := $(VIEW_RESULTS)/6_final
 VIEW_SCRIPT  := $(PROJECT_ROOT)/flow/views.tcl
 VIEW_TIMING_SDC := $(PROJECT_ROOT)/constraints/cbe_func.sdc
 GRADE_SOURCES := $(PROJECT_ROOT)/constraints/cbe_common.sdc $(PROJECT_ROOT)/constraints/cbe_grade.sdc
+GATE_CONSTANTS := $(PROJECT_ROOT)/scripts/gate_constants.tcl
 
 # Every grade of the grade table, so that a grade added there also gets its views
 VIEW_GRADES := $(shell sed -n 's/^set grade_periods {\(.*\)}$$/\1/p' $(PROJECT_ROOT)/constraints/cbe_grade.sdc | \
@@ -197,7 +198,7 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(VIEW_NAME)_$(corner).lib): 
 # Port budgets are fixed at the slow corner's mean clock arrival
 $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(1)/$(VIEW_NAME)_$(mode).sdc): \
     $(VIEWS_DIR)/$(1)/$(VIEW_NAME)_%.sdc: \
-    $(PROJECT_ROOT)/constraints/cbe_%.sdc $(GRADE_SOURCES) $(VIEWS_DIR)/$(VIEW_NAME).v \
+    $(PROJECT_ROOT)/constraints/cbe_%.sdc $(GRADE_SOURCES) $(GATE_CONSTANTS) $(VIEWS_DIR)/$(VIEW_NAME).v \
     $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef $(VIEW_SCRIPT)
 	$(VIEW_RUN) CBE_GRADE=$(1) OPENROAD_EXE=openroad CORNERS=slow RUN_LOG_NAME_STEM=views_constraints_$(1)_$$* \
 	  VIEW_STEP=constraints VIEW_SDC=$$< VIEW_SPEF=$(VIEWS_DIR)/$(VIEW_NAME)_slow.spef
@@ -205,7 +206,7 @@ $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(1)/$(VIEW_NAME)_$(mode).sdc): \
 # Each mode's source constraints and then its view, with the netlist and the slow SPEF, each in a session of its own.
 # The view session holds its counts to the source's.
 $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/check/$(1)/sdc_$(mode).passed): $(VIEWS_DIR)/check/$(1)/sdc_%.passed: \
-    $(VIEWS_DIR)/$(1)/$(VIEW_NAME)_%.sdc $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef \
+    $(VIEWS_DIR)/$(1)/$(VIEW_NAME)_%.sdc $(GATE_CONSTANTS) $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEWS_DIR)/$(VIEW_NAME)_slow.spef \
     $(CHECK_VIEWS)
 	rm -f $$@ $(VIEWS_DIR)/check/$(1)/constraints_$$*_source.counts
 	$(CHECK_RUN) CBE_GRADE=$(1) RUN_LOG_NAME_STEM=check_views_sdc_$(1)_$$*_source CHECK_STEP=constraints \

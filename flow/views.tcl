@@ -77,9 +77,9 @@ switch $::env(VIEW_STEP) {
 
   constraints {
     # The mode's constraints as this layout resolves them, with the port budgets fixed to its mean clock arrival.
-    # They are resolved on the netlist view by OpenROAD, as a level above reads them. OpenSTA passes no edge through
-    # a clock gate whose test enable is held at 1, so in shift the lanes' gated registers have no clock there; the
-    # register at the mean arrival must be one that has.
+    # They are resolved on the netlist view by OpenROAD, as a level above reads them. While they are read, OpenSTA
+    # passes only the falling edge through a clock gate that constants hold open, so the budgets count from the
+    # registers outside such gates. The gates' enables are released after that.
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
       read_lef $lef
@@ -89,9 +89,30 @@ switch $::env(VIEW_STEP) {
     read_spef $::env(VIEW_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
+
+    # Open clock gates
+    source [file join [file dirname [info script]] .. scripts gate_constants.tcl]
+    set released [release_open_gates]
+    puts "[llength $released] enable pins of open clock gates set to unknown"
+
     set grade $::env(CBE_GRADE)
     file mkdir $views/$grade
-    write_sdc $views/$grade/[regsub "^${design}_" [file tail $::env(VIEW_SDC)] "${view_name}_"]
+    set sdc $views/$grade/[regsub "^${design}_" [file tail $::env(VIEW_SDC)] "${view_name}_"]
+    write_sdc $sdc
+    if {[llength $released]} {
+      set file [open $sdc]
+      set text [read $file]
+      close $file
+      set note "# Constants hold these clock gates open. Their enables are left unknown, because OpenSTA would pass only the\n"
+      append note "# falling edge through the gates and leave the registers behind them untimed. OpenSTA warns of each (STA-1521).\n"
+      set at [string first "\nset_logic_dc " $text]
+      if {$at < 0} {
+        error "$sdc holds no set_logic_dc for the [llength $released] released pins"
+      }
+      set file [open $sdc w]
+      puts -nonewline $file [string range $text 0 $at]$note[string range $text [expr {$at + 1}] end]
+      close $file
+    }
     puts [format "speed grade %s: clk period %.1f ps" $grade [get_property [get_clocks clk] period]]
   }
 
