@@ -1,5 +1,5 @@
 drc-coverage: sign-off's DRC over further draws of windows (r17)
-===============================================================
+================================================================
 
 Sign-off runs the flow's KLayout deck on 60 of the die's 297 windows, a 33 x 9 grid of 9.82 x 9.0 um, and ``--seed``
 draws others. On the layout of r17 we ran ``signoff run signoff/cbe.toml --only drc --seed N -j 4`` with seeds 38, 43,
@@ -119,3 +119,104 @@ judge. Summed over the runs (a window drawn twice counts twice):
 rules. The ``GATE.S.1`` markers seen lie at the abutment of a ``DECAPx2`` filler and an ``OA332x1`` cell of the nC
 resolver at (31.5, 34.3) um, which is a cell-library pairing and not a routing fault. No marker lies outside the stock
 rules, so no new class of marker needed a fix.
+
+Window placement and the row windows never drawn (release 1.6)
+--------------------------------------------------------------
+
+A draw is made from the project's root with ``signoff run signoff/cbe.toml --only drc -j 4 --out DIR``, and another
+with ``--seed N`` added, each into a folder of its own. Sign-off lays its grid of about 10 um over the die (33 x 9
+windows of 9.82 x 9.0 um on release 1.4's die, 29 x 8 of 9.98 x 9.05 um on the derivative's), runs the deck on a
+fifth of the windows (60 of 297, 47 of 232) and writes each window's cut of the GDS to ``DIR/drc/windowK.gds``. Its
+note in ``report.json`` gives the count: "the deck ran on 47 of the die's 232 windows; --seed draws others". The
+cuts are written within the first minute, so a probe of a seed can be stopped there, and a seed draws the same
+windows on the same layout: seeds 117 and 192 drew (30,5) and (30,6) on release 1.4's layout as they did in r49.
+
+The cut of a window holds whole every cell and wire that comes within 0.6 um of it (the shapes of a dense window
+reach 0.6 um past each edge), and now and then a stray cell of two sites 1 to 7 um past the window. The script took the
+median of the small shapes as the window's place. The derivative's seed 26 (run in full here, ``drc`` 3 of 3 passed
+with 38,617 stock markers) showed where that fails: ``window45.gds`` is (9,3), which lies over the even SRAM of bank 0
+beside its channel. Of its 5,282 shapes, 3,301 small ones are the cells of the channel's first column at x = 100.1
+to 101.4 um, just past its east edge, so their median fell in (10,3), where ``window40.gds`` also lies. The script
+now places each file on the grid window whose box, widened by 0.6 um, meets the most of its shapes. It takes that
+place only when the window meets at least 95% of the shapes and no other meets more than 90% as many, and it holds
+each run's count of files and the grid to sign-off's note. Every window of seed 26 then meets all of its shapes but
+at most 31 of a stray cell, and the next best at most 68% as many (window 45: 5,282 of 5,282, and 3,566 for
+(10,3)). The old and the new script gave the same windows for the first 28 probes of release 1.4's layout below, so
+the counts of releases 1.3 and 1.4 are not in question.
+
+The fixed script on seed 26 and on three bad inputs, against the old one:
+
+.. code-block:: text
+
+   old, seed 26 of the derivative (exit 1):
+       FAIL .../compact_seed26/drc/window45.gds and .../window40.gds fall on window (10, 3)
+   new, seed 26 (exit 0): 47 windows, (9,3) and (10,3) among them
+   new, one file holding the shapes of windows (5,4) and (16,1) (exit 1; the old script put it at (6,3)):
+       FAIL .../merged/drc/window0.gds: cannot be placed: window 5,4 meets 138593 of 265121 shapes,
+       window 16,1 meets 126468
+   new, one run with a window copied twice (exit 1):
+       FAIL .../dup/drc/window1.gds and .../dup/drc/window0.gds fall on window (10, 3)
+   new, seed 26 read on a grid of 30 x 8 (exit 1): 39 files cannot be placed, and
+       FAIL .../compact_seed26/drc: the report gives 47 of 232 windows, against 47 files on a grid of 240
+
+(29,5) and (29,6) lie in the middle of lane 3's channel between its two SRAMs. They hold 274 and 277 cells, all
+but 6 and 1 of them ``DECAPx10`` fill, with no tap cell, since the taps stand at the channel's edges in (28,*) and
+(30,*). Neither the grid nor the script keeps them out: sign-off's count agrees with the grid, every file is placed
+on it, and the same placement finds (30,5) and (30,6) beside them. The draw is not uniform. A uniform draw of 60 of
+297 windows would miss a window in all of the 118 draws of r43 with a chance of 3e-12. We probed seeds 117, 192,
+200 to 319 and 346 to 359 on release 1.4's layout in build/flow (r58's DEF ``f594b82f391643ee...``; 136 draws, each
+cut and then stopped, the deck not run), and the rate at which a window with rows was drawn grew with the logic
+cells in it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic cells in the window (fill, decap and taps left out)
+     - Windows with rows
+     - Draws in the 136 probes
+     - Draws a window a probe
+   * - 0 to 10
+     - 14
+     - 26
+     - 0.014
+   * - 11 to 50
+     - 13
+     - 119
+     - 0.067
+   * - 51 to 150
+     - 55
+     - 1,242
+     - 0.166
+   * - 151 to 300
+     - 101
+     - 4,445
+     - 0.324
+   * - over 300
+     - 39
+     - 2,183
+     - 0.412
+
+So sign-off's sample favours windows with logic, and a window that holds only fill is drawn about once in 70 seeds.
+How it weights its sample is not stated in its help. The probes drew 219 of the 222 row windows and 279 of all
+297. Seeds 355 and 358 drew (29,5), the first draws of it on a release 1.4 layout. (29,6), (31,0) and (32,0), which
+hold 1, 1 and 0 logic cells, were not drawn by the probes; r49 had drawn (31,0) and (32,0). (29,6) has now been
+missed by about 270 draws (r43, r49 and these probes), where the rate above gives about 4.
+
+To draw every row window of a layout, seeds are probed first (20 to 50 s each on four cores, two at a time), their
+windows placed with the script, and the seeds that cover the row windows by greedy choice are then run in full, as
+r49 and r57 did. The fill-only windows set the cost: at one draw in 70 seeds or fewer, each needs a few hundred
+probes for a good chance.
+
+Release 1.4's layout in build/flow was rebuilt by the release's own work while the last probes ran (DEF sha256
+``44c4d3cf7f094e0e...``, written at the end of the probes, which read r58's files). Seeds 355 and 358 were then run
+in full on that layout, and both drew (29,5) there too:
+
+.. code-block:: text
+
+   seed 355: PASS  drc  3 of 3 items passed, 430 s; 44,532 markers in 12 rules that stock blocks break too
+   seed 358: PASS  drc  3 of 3 items passed, 448 s; 44,356 markers in 13 rules that stock blocks break too
+   scripts/drc_windows.py on both (exit 0, each run's count held to its report): 102 of 297 windows, (29,5) among them
+
+Not done: (29,6) is still undrawn on either layout, and the rebuilt layouts of this release (the derivative was being
+rebuilt at the same time) were not covered window by window. That takes r49's eighteen seeds or new ones chosen by
+probes, run in full on each final layout, with more probes for (29,6).
