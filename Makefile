@@ -116,7 +116,7 @@ early: place
 
 # CONTINUOUS INTEGRATION
 test: model-test lint bench lanes3 unit unit-mutants function synth equivalence equivalence-release13 placed-checks \
-  check_floorplan equivalence-layout early scan-shift-placed fourstate-rtl compact-placed
+  check_floorplan equivalence-layout early scan-shift-placed scan-placed fourstate-rtl compact-placed
 
 # LAYOUT
 layout: synth
@@ -125,6 +125,7 @@ layout: synth
 # The layout's views in build/views, each read back
 views: layout
 	$(MAKE) --no-print-directory -f flow/flow.mk view_files check_views
+	bash scripts/scan_views.sh $(FLOW_RESULTS)/6_final.v $(VIEW_NAME) $(VIEWS_DIR)
 
 # FRAME OF RELEASE 1.0
 # Release 1.0 is rebuilt from its commit in a folder of its own. Sign-off's frozen check holds ports, pins, pin order,
@@ -152,7 +153,8 @@ frame: views
 # and sign-off runs after them whatever they gave, so that one run lists every failure.
 FINAL_DEF  := $(FLOW_RESULTS)/6_final.def
 CHECKS_OUT ?= build/checks
-OWN_CHECKS ?= check_floorplan placed-checks equivalence-final scan-shift fourstate-rtl fourstate-final slvt-share
+OWN_CHECKS ?= check_floorplan placed-checks equivalence-final scan-shift fourstate-rtl fourstate-final slvt-share \
+  reset-timing scan-views stuck-at scan-capture
 
 equivalence-final:
 	$(MAKE) --no-print-directory equivalence-layout LAYOUT_NETLIST=$(FLOW_RESULTS)/6_final.v
@@ -165,6 +167,68 @@ fourstate-final:
 
 fourstate-rtl:
 	bash tools/fourstate.sh rtl $(CHECKS_OUT)/fourstate_rtl
+
+# SCAN CAPTURE
+# The chain file and STIL protocol of the final netlist, read back, and then the first 64 stuck-at patterns loaded
+# through the chains, captured at speed and unloaded: at 1.2 GHz in both simulators, at 1.125 GHz in the four-state
+# simulator, since the zero-delay runs differ only in the spacing of the capture pulses
+SCAN_VIEWS_OUT := $(CHECKS_OUT)/scan_views
+STUCK_AT_OUT   := $(CHECKS_OUT)/stuck_at
+
+scan-views:
+	bash scripts/scan_views.sh $(FINAL_NETLIST) $(VIEW_NAME) $(SCAN_VIEWS_OUT)
+
+scan-capture: scan-views
+	bash scripts/scan_capture.sh $(FINAL_NETLIST) $(VIEW_NAME) 1200 $(CHECKS_OUT)/scan_capture_1200 \
+	  --chains $(SCAN_VIEWS_OUT)/$(VIEW_NAME).scan_chains --patterns $(STUCK_AT_OUT)/patterns.txt --count 64
+	bash scripts/scan_capture.sh $(FINAL_NETLIST) $(VIEW_NAME) 1125 $(CHECKS_OUT)/scan_capture_1125 \
+	  --chains $(SCAN_VIEWS_OUT)/$(VIEW_NAME).scan_chains --patterns $(STUCK_AT_OUT)/patterns.txt --count 64 \
+	  --simulators fourstate
+
+# STUCK-AT COVERAGE
+# Random patterns and then SAT-generated tests for the faults that they miss, graded over every collapsed fault of the
+# final netlist under the test protocol. The run fails on a netlist or chain file it cannot read, an expected value
+# that its own grading contradicts, or a fault of an untestable class that a pattern detects. The plan's target of
+# 98% of the testable faults is a check of its own, so that a miss is listed and not hidden in the run.
+stuck-at: scan-views
+	python3 -u scripts/stuck_at.py $(FINAL_NETLIST) $(STUCK_AT_OUT) \
+	  --chains $(SCAN_VIEWS_OUT)/$(VIEW_NAME).scan_chains --atpg-seconds 600 --atpg-jobs 4
+
+stuck-at-target:
+	python3 scripts/coverage_target.py $(STUCK_AT_OUT)/summary.json 98.0
+
+# The fault simulator's detections on a seeded sample, against the simulator's runs of each faulty netlist
+stuck-at-sample:
+	python3 -u scripts/stuck_at_check.py $(FINAL_NETLIST) $(STUCK_AT_OUT) $(CHECKS_OUT)/stuck_at_sample
+
+# The scan test must fail with two flops of chain 2 swapped in the chain file, and on a reset pulse in capture
+scan-capture-fails: scan-views
+	! bash scripts/scan_capture.sh $(FINAL_NETLIST) $(VIEW_NAME) 1200 $(CHECKS_OUT)/scan_swapped \
+	  --chains $(SCAN_VIEWS_OUT)/$(VIEW_NAME).scan_chains --swap 2:100:200 --simulators fourstate \
+	  > $(CHECKS_OUT)/scan_swapped.txt
+	grep -q '^ *MISMATCH pattern [0-9]* chain 2 ' $(CHECKS_OUT)/scan_swapped.txt
+	! bash scripts/scan_capture.sh $(FINAL_NETLIST) $(VIEW_NAME) 1200 $(CHECKS_OUT)/scan_reset \
+	  --chains $(SCAN_VIEWS_OUT)/$(VIEW_NAME).scan_chains --reset-pulse 5 --count 8 --simulators fourstate \
+	  > $(CHECKS_OUT)/scan_reset.txt
+	grep -q 'reset low in the capture of pattern 5' $(CHECKS_OUT)/scan_reset.txt
+	echo "PASS scan_capture_fails: the swapped chain and the reset pulse each fail the scan test"
+
+# The flow's constraints time the reset synchronizers' first stages on the final layout
+reset-timing:
+	$(MAKE) --no-print-directory -f flow/flow.mk reset_timing MODE_STAGE=6_final
+
+# The scan views, random stuck-at patterns and the scan test on the placed netlist, for CI
+SCAN_PLACED_OUT := $(CHECKS_OUT)/scan_placed
+
+scan-placed: place
+	bash scripts/scan_views.sh $(PLACED_DEF) $(VIEW_NAME) $(SCAN_PLACED_OUT)/views
+	# The netlist written from the placed DEF lists the tap cells, which have no logic and no Liberty view
+	sed '/^ TAPCELL_ASAP7_75t_R [^ ]* ();$$/d' $(SCAN_PLACED_OUT)/views/logs/scan_netlist.v > $(SCAN_PLACED_OUT)/netlist.v
+	python3 -u scripts/stuck_at.py $(SCAN_PLACED_OUT)/netlist.v $(SCAN_PLACED_OUT)/stuck_at \
+	  --chains $(SCAN_PLACED_OUT)/views/$(VIEW_NAME).scan_chains --atpg-seconds 0 --max-patterns 4096
+	bash scripts/scan_capture.sh $(PLACED_DEF) $(VIEW_NAME) 1200 $(SCAN_PLACED_OUT)/capture \
+	  --chains $(SCAN_PLACED_OUT)/views/$(VIEW_NAME).scan_chains --patterns $(SCAN_PLACED_OUT)/stuck_at/patterns.txt \
+	  --count 64 --simulators fourstate
 
 scan-shift-placed: place
 	bash scripts/scan_shift.sh $(PLACED_DEF) $(CHECKS_OUT)/scan_shift_placed
@@ -230,19 +294,20 @@ define signoff_configs
 	done
 endef
 
-# Release 1.4's layout and then the compact derivative, each with the project's checks, and sign-off of release 1.4's
-# layout at both grades and then of the derivative's. Two runs at a time fit in memory.
+# The full-size layout and then the compact derivative. The project's checks of each layout run beside sign-off, which
+# takes the full-size layout at both grades and then the derivative. Two sign-off runs at a time fit in memory.
 signoff: clean-layout compact-clean
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory compact-layout
-	failed=; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	$(MAKE) --no-print-directory compact-checks || failed="$$failed compact-checks"; \
 	mkdir -p $(SIGNOFF_OUT); \
+	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_OUT)/own-checks.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory compact-checks > $(SIGNOFF_OUT)/compact-checks.log 2>&1 & compact=$$!; \
+	failed=; \
 	$(call signoff_configs,$(SIGNOFF_CONFIGS)); \
 	$(call signoff_configs,$(COMPACT_CONFIGS)); \
+	wait $$own || failed="$$failed own-checks"; \
+	wait $$compact || failed="$$failed compact-checks"; \
+	cat $(SIGNOFF_OUT)/own-checks.log $(SIGNOFF_OUT)/compact-checks.log; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed: SIGNOFF PASS for both layouts at both grades, and$(foreach check,$(OWN_CHECKS), $(check))" \
 	  "compact-checks"
@@ -256,7 +321,8 @@ COMPACT_RESULTS := $(COMPACT_WORK)/flow/results/asap7/cbe/base
 COMPACT_CONFIGS := signoff/cbe_compact.toml signoff/cbe_compact_1200.toml
 COMPACT = $(MAKE) --no-print-directory FLOW_CONFIG=$(PROJECT_ROOT)/flow/compact.mk FLOW_WORK=$(COMPACT_WORK)/flow \
   VIEWS_DIR=$(COMPACT_WORK)/views VIEW_NAME=cbe_compact CHECKS_OUT=$(COMPACT_WORK)/checks
-COMPACT_CHECKS ?= check_floorplan placed-checks equivalence-final scan-shift fourstate-final slvt-share
+COMPACT_CHECKS ?= check_floorplan placed-checks equivalence-final scan-shift fourstate-final slvt-share reset-timing \
+  scan-views stuck-at scan-capture
 
 compact-layout: synth
 	$(COMPACT) layout
@@ -274,6 +340,14 @@ compact-clean:
 compact-pin-frame:
 	python3 scripts/check_pin_frame.py $(COMPACT_RESULTS)/6_final.def $(FINAL_DEF)
 
+own-checks:
+	failed=; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed:$(foreach check,$(OWN_CHECKS), $(check))"
+
 compact-checks:
 	failed=; \
 	for check in $(COMPACT_CHECKS); do \
@@ -286,6 +360,8 @@ compact-checks:
 compact-typical:
 	$(COMPACT) typical TYPICAL_CONFIGS="signoff/cbe_compact_typical.toml signoff/cbe_compact_1200_typical.toml"
 
-.PHONY: equivalence-final scan-shift fourstate-final fourstate-rtl scan-shift-placed slvt-share clean-layout frame \
+.PHONY: own-checks reset-timing scan-views scan-capture scan-capture-fails stuck-at stuck-at-target stuck-at-sample \
+  scan-placed equivalence-final scan-shift \
+  fourstate-final fourstate-rtl scan-shift-placed slvt-share clean-layout frame \
   typical leakage compact-layout compact-views compact-placed compact-clean compact-pin-frame compact-checks \
   compact-typical
