@@ -294,20 +294,24 @@ define signoff_configs
 	done
 endef
 
-# The full-size layout and then the compact derivative. The project's checks of each layout run beside sign-off, which
-# takes the full-size layout at both grades and then the derivative. Two sign-off runs at a time fit in memory.
+# The full-size layout and then the compact derivative. The project's checks of the two layouts run in turn, since
+# their proofs share a folder, beside sign-off, which takes the full-size layout at both grades and then the
+# derivative. Two sign-off runs at a time fit in memory.
 signoff: clean-layout compact-clean
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory compact-layout
 	mkdir -p $(SIGNOFF_OUT); \
-	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_OUT)/own-checks.log 2>&1 & own=$$!; \
-	$(MAKE) --no-print-directory compact-checks > $(SIGNOFF_OUT)/compact-checks.log 2>&1 & compact=$$!; \
+	rm -f $(SIGNOFF_OUT)/checks.failed; \
+	{ $(MAKE) --no-print-directory own-checks > $(SIGNOFF_OUT)/own-checks.log 2>&1 || \
+	    echo own-checks >> $(SIGNOFF_OUT)/checks.failed; \
+	  $(MAKE) --no-print-directory compact-checks > $(SIGNOFF_OUT)/compact-checks.log 2>&1 || \
+	    echo compact-checks >> $(SIGNOFF_OUT)/checks.failed; } & checks=$$!; \
 	failed=; \
 	$(call signoff_configs,$(SIGNOFF_CONFIGS)); \
 	$(call signoff_configs,$(COMPACT_CONFIGS)); \
-	wait $$own || failed="$$failed own-checks"; \
-	wait $$compact || failed="$$failed compact-checks"; \
+	wait $$checks; \
 	cat $(SIGNOFF_OUT)/own-checks.log $(SIGNOFF_OUT)/compact-checks.log; \
+	[ ! -s $(SIGNOFF_OUT)/checks.failed ] || failed="$$failed $$(paste -sd ' ' $(SIGNOFF_OUT)/checks.failed)"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed: SIGNOFF PASS for both layouts at both grades, and$(foreach check,$(OWN_CHECKS), $(check))" \
 	  "compact-checks"
