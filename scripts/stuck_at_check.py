@@ -3,6 +3,7 @@ import argparse
 import json
 import random
 import re
+import shutil
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -11,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 HELD = {'clk': 'clk', 'reg_clk': 'reg_clk', 'test_mode': "1'b1", 'rst_n': "1'b1", 'reg_rst_n': "1'b1",
         'test_scan_en': 'scan_enable', 'test_scan_in': "8'd0"}
-NOT_DETECTED = ('undetected', 'tied', 'unused', 'synchronizer', 'sram', 'blocked')
+NOT_DETECTED = ('undetected', 'tied', 'unused', 'synchronizer', 'sram', 'blocked', 'redundant')
 
 
 def escaped(name):
@@ -186,6 +187,10 @@ def run_simulation(folder, bench, netlist):
     responses = folder / 'responses.txt'
     if status or not responses.exists():
         raise SystemExit(f'the simulation in {folder} ended with exit {status}, see {log}')
+    # Each run's build folder takes about 300 MB, and 21 of them filled the disk once
+    shutil.rmtree(folder / 'build', ignore_errors=True)
+    if netlist.parent == folder:
+        netlist.unlink()
     return [line.split() for line in responses.read_text().splitlines()]
 
 
