@@ -199,3 +199,122 @@ and its sign-off at both grades (record ``release15``).
      - The SRAMs are placed at exact coordinates, and the floorplan check holds each inside the core and clear of the
        others (seen to fail on a copy with one SRAM moved 1.36 um west)
      - floorplan check ``sram_places`` on r53
+
+Release 1.6, scan capture and test hand-off
+-------------------------------------------
+
+The plan's section on scan capture and the test hand-off was reviewed against the requirements and the rest of the
+plan only. Three findings are of high severity, and all three concern what the coverage figure counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The flops take their reset synchronously, so in ``test_mode`` a reset pin is one more data input. Holding both
+       pins high in capture and counting every fault that needs a reset low as blocked hides the reset side: the reset
+       term of each clock gate's enable, the reset tree, and the reset of a BIST fail bit (the case of R3).
+     - high
+     - Not changed in this release. The protocol holds both resets high, and the scan testbench fails a pattern that
+       pulls either one low in capture. Driving them from the patterns needs the bypass timed in capture against the
+       dead cycle. The faults that need a reset low are counted in the blocked class, and the README lists them as
+       not covered by scan
+     - scan test's reset assertion (``make scan-capture-fails``); blocked class of ``make stuck-at`` (r67)
+   * - D2
+     - Faults behind the SRAMs are counted untestable: the wrappers' comparators, the BIST input selects and the
+       SRAM pins, of the order of 5% of the collapsed faults. A compare gate stuck at "equal" lets a faulty SRAM pass
+       BIST, and no pattern sees it.
+     - high
+     - Not changed. The class is reported with its count, and the coverage over every collapsed fault is given
+       beside the testable figure. A fault simulation of the BIST run over the wrapper cones, and a test-mode path
+       that makes read data known, are left open
+     - ``make stuck-at`` class counts (r67); README open list
+   * - D3
+     - The coverage rests on the project's own fault simulator, and nothing checked its verdicts. The serial runs check
+       the fault-free responses only.
+     - high
+     - The scan test compares the first 64 kept patterns' expected bits with the simulator's serial and parallel runs
+       of each final netlist, and ``make stuck-at-sample`` runs a seeded sample of faulty netlists in the simulator
+       against the fault simulator's verdicts. The sample is 20 faults, far below the 500 that the review asks for
+       (record ``release16``)
+     - ``make scan-capture``, ``make stuck-at-sample`` (r69)
+   * - D4
+     - The customary test coverage keeps faults that are untestable only under the chosen constraints in its
+       denominator, which the plan's figure drops.
+     - medium
+     - The target stays on the plan's testable faults, and faults that the test generator proves untestable but no
+       structural rule classes stay in its denominator. The record gives that figure, the figure without them, and the
+       coverage over every collapsed fault
+     - ``make stuck-at-target`` (r67, r69)
+   * - D5
+     - The capture is at speed, but the fault model is stuck-at only, so no figure measures what the at-speed pulses
+       test, and observing the state after the second pulse costs stuck-at coverage.
+     - medium
+     - The job asks for launch-off-capture at speed, so one set of patterns serves. The stuck-at simulation follows both
+       pulses. Transition faults were not graded, which the README lists
+     - README open list
+   * - D6
+     - A pair of ``clk`` pulses one core period apart must come from the top's clock controller. If ``reg_clk`` runs
+       during capture, an edge can fall between the two ``clk`` pulses and the crossings no longer carry static data.
+       Pulse widths and the clock gates' need for ``clk`` low between pulses are not given.
+     - medium
+     - The integration notes give what the top's test controller must deliver: two ``clk`` pulses after a dead cycle,
+       ``reg_clk`` low while ``clk`` pulses and the reverse, the pulse widths and both controls and resets. The STIL
+       gives every waveform
+     - integration notes, section Release 1.6; scan views read-back (r67)
+   * - D7
+     - The test views hold only scan procedures, so a tester given them tests no SRAM cell and never exercises the
+       reset synchronizers.
+     - medium
+     - The integration notes' BIST procedure (section Test) stands. A BIST procedure in STIL is left open
+     - README open list
+   * - D8
+     - A bound of one core period on the synchronizers' first stages is no setup requirement, yet it moves both
+       signed-off layouts, and no power figure is named for the re-placed full-size layout.
+     - medium
+     - The job asks for the narrowed false path, and the flow's own timing shows the first stages timed. Both moved
+       layouts are signed off with every goal of their configurations, and the record puts their figures beside
+       release 1.4's and release 1.5's
+     - ``make reset-timing`` (r64, r67); sign-off of all four configurations (r67)
+   * - D9
+     - Not every fault classed as detected by the chain test is caught by every shift: the SRAM wrappers' gates clock
+       no chain flop, and a gate's test enable stuck at 0 stops its flops only when the functional enable is low.
+     - low
+     - The fault simulator takes a fault as detected by the chain test only where its simulation of a shift shows it
+       at a scan output
+     - ``make stuck-at`` (r67)
+   * - D10
+     - A fault that turns a known value into an unknown one at a flop is not a detection.
+     - low
+     - Such faults are counted as possibly detected, apart, and not in any coverage figure
+     - ``make stuck-at`` summary (r67)
+   * - D11
+     - The tool choice rests on one trial, and random patterns select a register of the 16-bit address decode with
+       probability 2^-16.
+     - low
+     - Every run tops up the random patterns with tests that a SAT solver generates for the faults that they miss
+     - ``make stuck-at`` (r67, r69)
+   * - D12
+     - ``test_scan_en`` is held constant in every mode, so no mode times its tree, though both dead cycles assume that
+       it settles. The testbench does not check ``test_mode`` or ``test_scan_en``.
+     - low
+     - Not changed. The scan enable changes only at the start of a dead cycle of 10 ns, and the README lists its tree
+       as untimed
+     - README open list
+   * - D13
+     - Random loaded states switch far more registers at the launch pulse than the virus run, so the drop at the
+       at-speed pulses was never analysed.
+     - low
+     - Not changed, and listed open
+     - README open list
+   * - D14
+     - A metal-only fix that uses a spare flop adds a flop off the chains, unknown in capture, and makes the test views
+       and patterns stale.
+     - low
+     - The integration notes say that such a fix needs new test views, patterns and coverage
+     - integration notes, section Release 1.6

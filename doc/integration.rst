@@ -9,8 +9,9 @@ from VDD and VSS bumps directly above it. These notes give what the top level ne
 test it. The behaviour at the ports is specified in the interface note and the design in the plan.
 
 Release 1.5 adds a compact derivative of 289.44 x 72.36 um with the same ports on the same edges, which a top takes
-in place of this block where its slot is smaller (section Release 1.5, compact derivative). The other sections
-describe release 1.4's block.
+in place of this block where its slot is smaller (section Release 1.5, compact derivative). Release 1.6 adds the test
+hand-off of both and places and routes both again (section Release 1.6, test hand-off). The other sections describe
+release 1.4's block, and their figures hold for release 1.6's full-size layout where that section gives no other.
 
 Every figure names the run it comes from. The release 1.4 layout is run r45, built by a clean ``make signoff`` from
 commit ``0d9f01b`` and signed off at both grades (record ``release14``). The release 1.3 layout is run r31, built by a
@@ -19,6 +20,115 @@ views are written "r33 views".
 Figures that name r17 are release 1.0's: r17 was built by a clean ``make signoff`` from commit ``2a3cbe1`` (record
 ``closure``), "r17 sign-off" is the release sign-off run on that layout (record ``release``), and "r17 views" its
 views.
+
+Release 1.6, test hand-off
+--------------------------
+
+Release 1.6 gives the top's test engineers what they need to test either macro on a tester: the chains as a view,
+the test protocol in STIL, a capture mode that sign-off times at speed, and stuck-at patterns with their measured
+coverage. The RTL, the ports, the register map, ``ID`` (0x43424503) and the abstracts' pins are those of release
+1.5. Both layouts were placed and routed again (plan, section Release 1.6, scan capture and test hand-off), so the
+order of the flops along each chain is new, while the chain lengths and polarities stay.
+
+Test views
+~~~~~~~~~~
+
+``make views`` and ``make compact-views`` write the test views beside the others:
+
+.. list-table:: Test views
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``cbe.scan_chains``, ``cbe_compact.scan_chains``
+     - each chain's ports, clock and length, and its flops in order from the scan input, with each flop's inversion
+       parity from the scan input and to the scan output
+   * - ``cbe_1125.stil``, ``cbe_1200.stil`` (and ``cbe_compact_*``)
+     - the protocol below in STIL, with the chains as scan structures, the grade's shift and capture timing, and the
+       ``test_setup``, ``load_unload`` and ``capture`` procedures. A ``!`` before a cell marks an inversion from the
+       cell before it (or from the scan input), and one after the last cell an inversion to the scan output
+   * - ``1125/cbe_capture.sdc``, ``1200/cbe_capture.sdc`` (and ``cbe_compact``)
+     - the capture mode's constraints, as for the other modes
+
+The chain file has one line ``chain N scan_in PORT scan_out PORT clock CLOCK length L`` for each chain, followed by
+``L`` lines ``cell POSITION INSTANCE IN OUT`` from the scan input (position 0) to the scan output, and ``end``.
+``IN`` is the number of inversions, modulo 2, between the scan input and the flop's stored bit, and ``OUT`` the same
+between the stored bit and the scan output. Lines that start with ``#`` are comments. Both files are read back
+against the final netlist when they are written.
+
+Test protocol
+~~~~~~~~~~~~~
+
+The top's test controller must hold ``test_mode`` high from ``test_setup`` to the last unload, and ``rst_n`` and
+``reg_rst_n`` high throughout. A pattern is a load, a capture and an unload, and the unload of one pattern overlaps
+the load of the next.
+
+- Shift: ``test_scan_en`` high, ``clk`` and ``reg_clk`` pulsed together at 100 MHz or slower. Scan inputs change at
+  the start of a cycle, and scan outputs are strobed before its rising edge. A load takes 1,172 cycles.
+- Capture: ``test_scan_en`` falls after the last shift edge, and the pattern's primary inputs are applied. After one
+  dead cycle of 10 ns with both clocks low, the primary outputs are strobed. ``clk`` then gives two pulses one core
+  period apart (888.8 ps at 1.125 GHz, 833.3 ps at 1.2 GHz), with at least 40% of the period high and low, and stays
+  low. At least 5 ns after the second ``clk`` edge, ``reg_clk`` gives one pulse of at least 2 ns. ``reg_clk`` must stay
+  low while ``clk`` pulses, and ``clk`` while ``reg_clk`` pulses, because the register port's crossings carry static
+  data only under this spacing. Each clock gate's latch needs its clock low between pulses.
+- After a second dead cycle ``test_scan_en`` rises and the unload starts.
+
+The top therefore needs an on-chip clock controller, or a tester that can give ``clk`` two pulses at the grade's
+period. The SRAM contents are unknown in every pattern, so the patterns mask every bit that depends on SRAM read
+data. The SRAMs are tested by BIST (section Test).
+
+Constraints at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+A top that times capture takes ``cbe_capture.sdc`` of its grade: ``test_mode`` at 1, ``test_scan_en`` at 0 and both
+reset pins at 1 by case analysis, ``clk`` at the grade's core period and ``reg_clk`` at 5 ns, with the functional
+uncertainties, derates and port budgets. The port budgets are tighter than the protocol needs, since the inputs
+change and the outputs are strobed in the dead cycle. The top's own paths into ``test_scan_en`` and ``test_mode``
+must settle within the dead cycle.
+
+Coverage and untestable faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stuck-at patterns of each layout (``make stuck-at``) cover the block's testable faults as the table gives, on
+release 1.6's netlists (run r69). The figures hold at both grades, since stuck-at detection does not depend on the
+period.
+
+.. list-table:: Stuck-at coverage (r69)
+   :header-rows: 1
+
+   * - Figure
+     - Full-size layout
+     - Derivative
+   * - Collapsed faults
+     - 263,854
+     - 263,540
+   * - Detected, by the patterns or the chain test
+     - 215,593
+     - 215,402
+   * - Untestable by rule: tied, unused, synchronizers, behind the SRAMs, blocked by the held controls
+     - 21,900
+     - 21,805
+   * - Proven untestable under the protocol by the test generator
+     - 24,395
+     - 23,713
+   * - Testable coverage, proven untestable faults counted as testable (target 98%)
+     - 89.10%
+     - 89.11%
+   * - Testable coverage without them
+     - 99.10%
+     - 98.80%
+   * - Patterns
+     - 5,954
+     - 5,928
+
+The SRAM cells and the logic that only the SRAMs observe are left to BIST (section Test). Faults that need a reset
+pin low in capture are not tested by scan, since the protocol holds both resets high. The reset synchronizers are
+off the chains and tested only in functional use. The proven untestable faults lie mostly on the load-enable
+multiplexers in front of gated registers, which only a closed gate uses. The patterns are not compacted, and at
+1,172 shift cycles of 10 ns each they take about 70 ms of tester time per layout.
+
+A metal-only fix that builds a register from a spare flop, as ECO 1 did, adds a flop that is on no chain and unknown
+in capture. The chain view, the STIL, the patterns and the coverage must then be made again from the changed netlist.
 
 Release 1.5, compact derivative
 -------------------------------
@@ -814,7 +924,8 @@ row of the table holds the results of the read-back.
        grade. Both must read with no object that matches nothing. The view must give the same unconstrained
        endpoints and the same ``clk`` period, the worst setup slack and the worst slack between ``clk`` and
        ``reg_clk`` within 0.5 ps, and the worst hold slack within 3 ps. All six views matched exactly, with 0, 3,773
-       and 1,042 unconstrained endpoints in ``func``, ``shift`` and ``mbist`` at both grades (see below).
+       and 1,042 unconstrained endpoints in ``func``, ``shift`` and ``mbist`` at both grades (see below). Since
+       release 1.6 the read-back also fails on any register without a setup check, and ``capture`` has views too.
    * - Drop maps
      - ``doc/ir/ir_final_VDD.png``, ``ir_final_VSS.png``
      - drawn from the flow's drop analysis of the r17 layout with the virus activity
@@ -877,12 +988,15 @@ view, so a level above that reads the views with OpenSTA finds the same. At both
 ``u_regs.rdata_q[9]`` for ``reg_clk`` in every mode (r33 views). These names must survive in any netlist that the top times.
 Sign-off picks its own reference at each corner.
 
-Note that OpenSTA passes no edge through a clock gate whose enable is held at 1 by case analysis. In ``shift`` the
-scan enable holds every clock gate open, so the registers and SRAMs behind the gates (the lanes, the lambda table and
-BIST among them) have no clock when a level above reads the views with OpenSTA. Their 3,773 endpoints are then
-untimed. In ``mbist`` the BIST select register is held at 1, which holds BIST's own clock gate open, and the 1,042
-endpoints of the BIST registers and the SRAM inputs that they drive are untimed in the same way (check_setup on the
-r33 views). Sign-off times all of them.
+Note that OpenSTA passes only the falling edge through a clock gate that a constant holds open. It drops the kit
+gate's arc without a condition once one of its conditional arcs, which carry the falling edge only, is true. In
+``shift`` the scan enable holds every clock gate open, and in ``mbist`` the BIST select holds BIST's own gate and the
+nC resolver's outside gate open, so the registers behind them had no rising clock edge when a level above read the
+views with OpenSTA (3,773 and 1,042 endpoints on the r33 views). Since release 1.6 the constraint views set each
+such gate's enable pin to unknown (``set_logic_dc``), which keeps the arc, and OpenSTA then times every register in
+every mode. It warns once for each of these pins (STA-1521), and each counts as an unconstrained endpoint (139 in
+``shift``, 2 in ``mbist``). A top that adds its own case analysis on ``test_scan_en`` or the BIST select must keep
+these lines. Sign-off times all of them in any case.
 
 The Liberty views model ``func`` only. ``mbist`` differs from it only inside the block, but ``shift`` runs at 10 ns
 and selects the scan paths. The top should time ``shift`` on the netlist with its SPEF and the grade's ``shift`` SDC,
@@ -902,11 +1016,10 @@ Estimates and unchecked items
   the default draw and on further seeds, and its markers lay only in the rules that stock blocks break too, which are
   not judged. The windows drawn and those never drawn are in the DRC coverage record.
 - The kit has no antenna rules, so antennas were not checked.
-- No capture mode is constrained (``test_mode`` high with ``test_scan_en`` low), and no test patterns or fault
-  coverage have been produced. Scan is checked for shift only.
+- Capture is timed and graded for stuck-at faults only. No transition-fault grading of the at-speed pulses was
+  made, and the power and drop of capture with random loaded states were not analysed.
 - The Liberty views model ``func`` only, and leave out the constraints' exceptions that end inside the block, which
-  gives the reset pins arcs that the block does not need (see Resets). Read with OpenSTA, the ``shift`` and ``mbist``
-  constraint views leave the registers behind clock gates held open untimed (see Hand-off views).
+  gives the reset pins arcs that the block does not need (see Resets).
 - The README lists further open points. One control mutant of sign-off's draw survives (a reset value of the nC
   resolver that is always overwritten before it is read, r17 sign-off), and a second draw leaves a few more in
   control logic. The BIST backgrounds write bits of equal parity alike, so a coupling between two such bits of one

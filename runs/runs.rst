@@ -595,3 +595,57 @@ named in the last column gives the paths, cause and fix.
      - 0
      - 67.73% placed (derivative)
      - ``release15``
+   * - r63, sign-off's timing checks with ``capture`` at 1.2 GHz on release 1.5's layouts
+     - ``capture`` equal to ``func`` at every corner on both layouts
+     - +15.2, +17.2 (both modes)
+     - 0
+     - +4.8, +7.8
+     - as r58
+     - 0
+     - as r58
+     - ``release16``
+   * - r64, both layouts with the narrowed reset false path (commit ``98974bb``)
+     - routed; ``make reset-timing`` passes, and fails on release 1.5's layout
+     - +8.5 (full-size), +14.7 (derivative), the flow's own at 833.3 ps
+     - 0
+     - as r67
+     - 0
+     - 0
+     - as r67
+     - ``release16``
+   * - r66, sign-off of ``cbe_1200`` and ``cbe_compact_1200`` on r64
+     - every check passed but ``record`` (new mode)
+     - +11.6, +18.0
+     - 0
+     - +6.7, +6.4
+     - 0
+     - 0
+     - 54.87%, 69.09%
+     - ``release16``
+   * - r67, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``7503b62``
+     - SIGNOFF PASS for all four configurations, with ``capture``; every project check passed
+     - +67.1, +11.6 (full-size); +73.5, +18.0 (derivative)
+     - 0
+     - +6.7, +6.4
+     - 0
+     - 0
+     - 54.87%, 69.09%
+     - ``release16``
+   * - r68, r69, the scan test and the stuck-at coverage of r64's netlists
+     - scan test passed on both layouts at both grades in both simulators; stuck-at 89.10% and 89.11% of testable faults
+     - as r67
+     - 0
+     - as r67
+     - 0
+     - 0
+     - as r67
+     - ``release16``
+   * - r71, DRC windows of r64's layouts
+     - 30 full ``drc`` runs, each passing; 221 of 222 and 157 of 157 row windows drawn
+     - as r67
+     - 0
+     - as r67
+     - 0
+     - 0
+     - as r67
+     - ``release16``

@@ -9,10 +9,11 @@ controller. Each layout serves two speed grades: 1.125 GHz and 1.2 GHz.
 
 ![Routed layout of release 1.4](doc/layout.png)
 
-Release 1.5 is this commit's design. It keeps release 1.4's RTL and its layout in release 1.0's frame, and adds a
-compact derivative: the same block laid out again in a 4:1 outline of 289.44 x 72.36 um, 79.8% of release 1.0's die
-area, with the pins on the same edges in the same order (section Release 1.5). `make signoff` builds and signs off
-both layouts at both grades.
+Release 1.6 is this commit's design. It keeps release 1.5's RTL and its two layouts, the full-size one in release
+1.0's frame and the compact derivative in a 4:1 outline of 289.44 x 72.36 um (79.8% of release 1.0's die area), and
+closes their test hand-off: an at-speed capture mode signed off at both grades, the chains and the test protocol as
+views, a serial scan test of each final netlist and a measured stuck-at coverage (section Release 1.6). Both layouts
+were placed and routed again. `make signoff` builds and signs off both layouts at both grades.
 
 ![Routed layout of the compact derivative](doc/compact/layout.png)
 
@@ -25,7 +26,8 @@ the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-This table is release 1.4's layout; section Release 1.5 puts the derivative's figures beside it. All figures are
+This table is release 1.4's layout; sections Release 1.5 and Release 1.6 put the derivative's and release 1.6's
+layouts' figures beside it. All figures are
 from run r45, the `make signoff SIGNOFF_FLAGS=--record` run from a clean checkout of commit `0d9f01b`, unless the last
 column names another run. Release 1.5's clean run (r58, commit `7232b10`) rebuilt the same DEF and recorded the same
 figures. Its verdicts are **SIGNOFF PASS** for `cbe` (1.125 GHz) and for
@@ -63,6 +65,57 @@ release 1.3 (`ir_r30_1200_*.png`), release 1.2 (`ir_r24_*.png`), before and afte
 release 1.0 (`ir_final_*.png`, r17) and release 1.1 (`ir_eco1_*.png`, r19). The table of runs is
 [runs/runs.rst](runs/runs.rst). Chip integration takes the block with [doc/integration.rst](doc/integration.rst),
 whose section Release 1.4 gives what changes for the top.
+
+## Release 1.6
+
+Release 1.6 closes the test hand-off of both layouts with release 1.5's RTL. The plan's section Release 1.6 gives
+the test protocol cycle by cycle, what is timed in capture, the fault model with its classes and a 98% target on
+testable faults, and the choice of a fault simulator of the project's own; its review is in
+[doc/design_review.rst](doc/design_review.rst) (D1 to D14, three high). The integration notes' section Release 1.6
+gives the top's test engineers the chains, the protocol, what the top's test controller must deliver and the
+constraints of capture. The record is [runs/release16.rst](runs/release16.rst).
+
+- A fourth mode, `capture` (`constraints/cbe_capture.sdc`), holds `test_mode` high, the scan enable low and both
+  resets high, and times `clk` at the grade's period and `reg_clk` at 5 ns with the functional uncertainties and
+  OCV. All four configurations sign it off. It adds no path to `func`, so the flow needed no new repair.
+- The flow's setup false path from the reset pins now names the synchronizer bypass only, so the synchronizers'
+  first stages are timed in the flow (`make reset-timing`). The timing-driven placer sees the new paths, so both
+  layouts moved and are release 1.6's.
+- `make views` and `make compact-views` write each layout's chain file and a STIL protocol file per grade, read back
+  against the netlist. Their constraint views now time every register in OpenSTA: the enables of clock gates that a
+  constant holds open are set to unknown, since OpenSTA passes only the falling edge through the kit's gate.
+- The scan test (`make scan-capture`) loads 64 patterns serially through all eight chains of each final netlist,
+  captures at speed and unloads, in the four-state simulator and in Verilator, against a parallel-loaded copy and the
+  stuck-at patterns' expected bits.
+- `make stuck-at` grades every collapsed stuck-at fault of each final netlist with the project's own fault simulator
+  and test generator. The 98% target is missed on the plan's definition (89.1%), and met (99.1% and 98.8%) once the
+  faults that the generator proves untestable are left out.
+- The plan's section nC resolution now agrees with the RTL's seven deferred entries, and the decide unit bench
+  checks the deferred port exactly ([runs/nc-deferred.rst](runs/nc-deferred.rst)). The derivative's 83 extra clock
+  buffers of release 1.5 came from the tree builder's smaller leaf clusters ([runs/clock-buffers.rst](runs/clock-buffers.rst)).
+
+| Target | Limit or goal | Full-size, 1.125 GHz | Full-size, 1.2 GHz | Derivative, 1.125 GHz | Derivative, 1.2 GHz | Run |
+|---|---|---|---|---|---|---|
+| Verdict, with `capture` | SIGNOFF PASS with every project check | PASS | PASS | PASS | PASS | r67 |
+| Capture setup at SS, TT, FF | grade's period, 27 ps uncertainty, 5% OCV | +67.1, +209.6, +284.1 ps | +11.6, +154.1, +228.6 ps | +73.5, +205.8, +269.9 ps | +18.0, +150.3, +214.4 ps | r67, sign-off `slack` |
+| Capture hold at SS, TT, FF | 8 ps uncertainty | +21.4, +17.3, +6.7 ps | the same | +19.2, +13.9, +6.4 ps | the same | r67 |
+| `func` setup at SS, hold at FF | as capture | +67.1, +6.7 ps | +11.6, +6.7 ps | +73.5, +6.4 ps | +18.0, +6.4 ps | r67 |
+| Scan test, 64 patterns, all eight chains | every unload equal to the parallel-loaded copy and the patterns' known bits | pass in both simulators | pass in both simulators | pass in both simulators | pass in both simulators | r68; r67 (`make scan-capture`) |
+| Stuck-at coverage of testable faults | 98% (plan) | 89.10%; 99.10% without the proven untestable faults | the same patterns | 89.11%; 98.80% without them | the same patterns | r69 (1,800 s of test generation); r67: 86.39% and 86.56% (600 s) |
+| Coverage of every collapsed fault | reported | 81.71% | the same | 81.73% | the same | r69 |
+| Patterns, collapsed faults | reported | 5,954; 263,854 | the same | 5,928; 263,540 | the same | r69 |
+| Virus power | derivative at most 35.87 and 37.99 mW | 35.91 mW | 38.03 mW | 35.60 mW | 37.71 mW | r67, sign-off `power`, `goals` |
+| Static drop, VDD and VSS | 2.4% | 0.91%, 0.70% | 0.97%, 0.74% | 0.94%, 0.92% | 1.00%, 0.97% | r67, sign-off `ir` |
+| Utilization, final; SLVT share | 35% at most | 54.87%; 4.0% | the same | 69.09%; 6.8%, traced by step | the same | r67 |
+| DEF sha256 | | `44c4d3cf7f094e0e...` | the same | `bc49c4f2e2d74a45...` | the same | r64, r67 |
+
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `7503b62` (run r67, about 75 minutes on a loaded
+machine) built both layouts with r64's checksums, passed every project check on both, and gave
+`SIGNOFF PASS cbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, and the same for `cbe_1200`,
+`cbe_compact` and `cbe_compact_1200`. The commits after `7503b62` change the stuck-at sample check, CI's packages,
+documents and records; no input of synthesis, of the layouts or of sign-off changed. Releases 1.4's and 1.5's layouts
+and figures stay in their records and in their tags' `runs/signoff.csv`; release 1.6's figures now stand in its rows.
+The release runs at the tag are listed under Releases and their tags.
 
 ## Release 1.5
 
@@ -296,6 +349,7 @@ power was measured on its own layout (r36) by copying release 1.4's `signoff/cbe
 | 1.1 | `v1.1`, `f30ce9d` | release 1.0 with a metal-only ECO in 11 spare cells: `CTRL.SKIP_DIS`, `ID` 0x43424502 | `git checkout v1.1 && make signoff` (release 1.0, then ECO 1 on it, from `eco/` and `flow/eco1.tcl` at that tag) | [runs/eco1.rst](runs/eco1.rst) |
 | 1.2 | `v1.2`, `b273cc1` | a new layout in release 1.0's frame: release 1.1 folded in, `ID` 0x43424503, BIST over seven backgrounds (17,923 cycles) | `git checkout v1.2 && make signoff`: that tag's constraints, flow and `signoff/cbe.toml` build and judge the 1.125 GHz layout of r24 (r27 rebuilt its DEF, sha256 `1a7d1df61de6757a...`, with `make layout`); the tag holds no 1.2 GHz configuration | [runs/release12.rst](runs/release12.rst) |
 | 1.3 | `v1.3`, `8056a6b` | release 1.2's design with the 1.2 GHz speed grade: one layout at 833.3 ps, signed off at 1.125 GHz (`cbe`) and 1.2 GHz (`cbe_1200`) in release 1.0's frame | `git checkout v1.3 && make signoff` (both grades side by side; r35 rebuilt DEF sha256 `1a80b0d2d85700fe...`) | [runs/release13.rst](runs/release13.rst) |
+| 1.6 | `v1.6` | both layouts placed and routed again with the flow's narrowed reset false path; mode `capture` signed off at both grades; chain file and STIL per layout; scan test and stuck-at coverage | `git checkout v1.6 && make signoff` (four configurations), then `make frame`, `make compact-views`, `make typical`, `make compact-typical`; `make scan-capture-fails`, `make stuck-at-target` and `make stuck-at-sample` by hand | [runs/release16.rst](runs/release16.rst) |
 | 1.5 | `v1.5`, `d056da0` | release 1.4's layout, and a compact derivative of the same RTL in a 4:1 outline of 289.44 x 72.36 um (79.8% of release 1.0's area) with release 1.0's pin edges, order and layers | `git checkout v1.5 && make signoff` (both layouts, four configurations), then `make typical`, `make compact-typical` and `make compact-views` | [runs/release15.rst](runs/release15.rst) |
 | 1.4 | `v1.4`, `d375139` | release 1.3's function, ports and grades with less power: clock gates on the free-running registers, SRAM gates on the taps, a scan-in hold pass, a BIST pass kept to its own paths; the virus run 15% and the typical run 30% below release 1.3 | `git checkout v1.4 && make signoff` (r51 rebuilt DEF sha256 `f594b82f391643ee...` without tags in the checkout), then `make typical` for the typical run | [runs/release14.rst](runs/release14.rst) |
 
@@ -303,6 +357,14 @@ power was measured on its own layout (r36) by copying release 1.4's `signoff/cbe
 
 Closed:
 
+- Release 1.6: mode `capture` at each grade's period signed off on both layouts at both grades with every project
+  check passing (r67); the chains and the test protocol as views read back against the netlist; the scan test of
+  each final netlist in both simulators, seen to fail on a swapped chain and a reset pulse; stuck-at coverage by
+  class on both layouts with the project's own fault simulator and test generator, its target missed on the plan's
+  definition (listed below); the flow's reset false path narrowed to the bypass; OpenSTA's untimed gated registers
+  in the views fixed at the views; the nC resolver's deferred positions reconciled and its unit bench made exact;
+  the 83 clock buffers explained; `scripts/drc_windows.py` fixed; the moved layouts' DRC windows drawn but one
+  ([runs/release16.rst](runs/release16.rst)).
 - Release 1.5: the compact derivative in a 4:1 outline of 79.8% of release 1.0's die area, signed off at both grades
   with every project check passing beside release 1.4's layout (r58); its virus and typical power at most release
   1.4's at each grade, held as goals; the SLVT share at 4.7%; the drop at 1.10% at most; the pins on release 1.0's
@@ -348,25 +410,36 @@ Closed:
 
 Open and known weaknesses:
 
-- The derivative's power margins are thin: 0.13 mW under release 1.4's virus power at each grade and 0.05 to 0.06 mW
-  under its typical power (0.4% or less). A change to the layout that adds buffers could cross either goal.
+- Stuck-at coverage misses the plan's 98% on its definition: 89.10% and 89.11% of the testable faults on the two
+  layouts (r69), since about 24,000 faults that the test generator proves untestable under the protocol count as
+  testable. Most lie on the load-enable multiplexers in front of gated registers, which only a closed gate uses.
+  Without them the figures are 99.10% and 98.80%. `make stuck-at-target` fails, and stays as a listed miss.
+- What scan does not test: faults that need a reset pin low in capture (the protocol holds both high), the logic that
+  only the SRAMs observe or that only their read data control (16,688 faults, left to BIST, whose own comparators
+  are not fault-simulated), and the reset synchronizers. Transition faults of the at-speed capture were not graded.
+  The STIL holds no BIST procedure, and no pattern file in STIL.
+- The fault simulator was checked against the simulator on samples of 20, 20 and 10 faults only, and an earlier
+  version of that check disagreed on two faults of release 1.5's netlist, one through a fault of the check itself
+  (record release16). Its chain-test class rests on one simulated shift cycle, and faults given up at the SAT
+  solver's conflict limit (2,412 and 2,854) count as not detected. The patterns are not compacted.
+- The scan test's Verilator run uses two-state flop and clock-gate models of its own, because the kit's flop models
+  scrambled the shift in Verilator for a reason not found; the four-state run uses the kit's models. The STIL was
+  read back only by the project's own reader.
+- The scan enable's tree is held constant in every timed mode and is not timed; the protocol gives it a dead cycle
+  of 10 ns to settle. The power and drop of capture with random loaded states were not analysed.
+- DRC windows of release 1.6's layouts (r71): all 157 of the derivative's row windows and 221 of the full-size
+  layout's 222 were drawn by full `drc` runs, each passing. The full-size layout's window (32,2) was drawn by none
+  of 49 draws. Release 1.4's windows (29,5) and (29,6), which no earlier draw reached, were drawn on the new layout.
+- The derivative's power margins are thin: 0.27 and 0.28 mW under release 1.4's virus power (35.87 and 37.99 mW),
+  and 0.08 and 0.10 mW under its typical power (15.90 and 17.42 mW, r65), 0.6% or less.
 - The derivative's drop holds only for the bump phase that the integration notes give (columns half a pitch off the
   die's centre line). No other phase was analysed, and a grid centred on the die would land five columns only.
 - No outline smaller than 252 rows was tried; the plan puts the floor at 249 rows.
 - The derivative's congestion map is drawn from OpenROAD's own global route of its clock-tree database, since the
   flow's router writes no map; its figures in the record are the router's own.
-- The derivative adds 83 clock buffers against release 1.4, which was not examined.
-- The plan's section nC resolution lists luma 10 and chroma AC 0 to 2 among the blocks that wait for outside counts,
-  but the RTL's deferred table has seven entries (the DC and luma 0, 1, 2, 4, 5 and 8) and resolves the others
-  through its pipeline. The benches pass on the RTL; the text was not reconciled in this release.
-- The decide unit bench's deferred case takes a block that leaves with zero bits as one that waits, which holds
-  because the bench never sends a block of zero length; for a position that waits twice in a disqualified candidate
-  it accepts either result.
-- `scripts/drc_windows.py` places a window by the median of its small shapes, and on one probe of the derivative
-  (seed 26) it put two windows on one place; that probe is left out of the count.
-- DRC windows never drawn: two that hold rows, (29,5) and (29,6), fall in none of the 118 draws tried on the first
-  release 1.4 candidate (the default and 117 seeds) nor in the nineteen on the release layout (r49). The other 62
-  hold no rows and lie over the SRAMs or their blocked gaps.
+- The number of clock buffers follows each tree build's leaf clusters: release 1.5's derivative had 83 more than
+  release 1.4's layout, and release 1.6's full-size layout has 43 more than its derivative. The tree builder's
+  reports do not say why it chose its cluster sizes ([runs/clock-buffers.rst](runs/clock-buffers.rst)).
 - DRC and LVS decks: the DRC deck is the flow's, since ASAP7 has no sign-off deck. ASAP7 has no LVS deck either, so
   LVS traced metal and vias to the cells' pins and took the SRAMs as black boxes. The SRAMs' timing and power rest on
   a typical view only and are estimates.
@@ -380,19 +453,14 @@ Open and known weaknesses:
   cycles, at the limit. Sign-off's bench cannot override parameters, so `make lanes3` runs the testbench on a copy of
   the top with three lanes.
 - The clock chains hold 1,171 or 1,172 flops each, against the plan's 1,000, because the design has more flops than
-  estimated. No capture mode is constrained and no test patterns are generated.
+  estimated.
 - The cell count is 36,061 against the requirements' estimate of 50,000; the design was not padded (see the plan's
   Units section).
 - The SLVT share is traced by step and unit, but each repair of the layout tool except the BIST pass sizes all cells
   together and swaps flavours both ways, so a step's change mixes gains and losses (tools notes, section Layout).
-- OpenSTA leaves the gated BIST registers untimed in `mbist` (1,042 endpoints on the release 1.3 layout), so the
-  hand-off views' read-back and a top that reads the views with OpenSTA do not time them; the layout flow and sign-off
-  do.
-- In the flow's BIST pass 14 endpoints have no setup check: the 11 zero bits of `ID`'s upper half on `reg_rdata`,
-  which a tie cell drives, and the first stages of the three reset synchronizers, which the flow's false path from
-  the reset ports (meant for the scan bypass) also takes, so that no repair step of the flow times them. Sign-off
-  times them, and under the BIST constraints alone the flow's timer gives each more than 560 ps of slack on r43
-  ([runs/release14.rst](runs/release14.rst)).
+- In the flow's BIST pass 11 endpoints have no setup check: the zero bits of `ID`'s upper half on `reg_rdata`, which
+  a tie cell drives. Since release 1.6 the flow times the first stages of the three reset synchronizers
+  (`make reset-timing`).
 - Recovery spent slack: setup at 1.2 GHz is +15.2 ps (release 1.3: +16.9 ps), `mbist` setup +15.2 ps (+22.5 ps),
   and hold at FF +4.8 ps (+17.4 ps), on a scan-in pin, whose own hold margin in the flow is 10 ps.
 - The worst VSS drop rose by 0.02 points at both grades (0.83% at 1.2 GHz), at the root of the input register's gated
@@ -408,10 +476,11 @@ Open and known weaknesses:
     nonzero flag of the entry for luma block 2 from blocks that do not wait. Release 1.4's record argued that it
     changes a disqualified candidate's length; that holds only for the whole condition stuck at 1 on every field.
     The drawn mutant changes no output that we could find, since the accumulator already has each block's flag from
-    the block port. Since release 1.5 the decide unit bench matches every deferred result to a block that waits and
-    catches it, in both simulators, and `make unit-mutants` runs it in CI (record
-    [runs/mutant-deferred-entry.rst](runs/mutant-deferred-entry.rst)). Sign-off's figure comes from the locked top
-    bench, so it still lists the survivor.
+    the block port. Since release 1.5 the decide unit bench catches it, and since release 1.6 it checks every
+    deferred result exactly against its model of the deferred table, in both simulators. `make unit-mutants` runs
+    it in CI (records [runs/mutant-deferred-entry.rst](runs/mutant-deferred-entry.rst) and
+    [runs/nc-deferred.rst](runs/nc-deferred.rst)). Sign-off's figure comes from the locked top bench, so it still
+    lists the survivor.
 
   The written proofs are arguments, not a tool's proofs, and the last two survivors have no test at the top level,
   only unit-bench cases.
@@ -440,8 +509,9 @@ The test command, which CI runs:
 It runs the reference model's tests, lint, the testbench (twelve runs, in Verilator), sign-off's function checks
 (lock, design, bench, coverage, mutants) for both grades side by side, synthesis and its equivalence proof, the flow
 through placement with the placed-design and floorplan checks, the placed netlist's proof against the synthesized
-one, early sign-off on the placed DEF for both grades, the scan shift check on the placed netlist and the four-state
-run on the RTL, and the proof of the RTL against release 1.3's (`make equivalence-release13`).
+one, early sign-off on the placed DEF for both grades, the scan shift check on the placed netlist, the scan views,
+random stuck-at patterns and the scan test on the placed netlist (`make scan-placed`), the four-state run on the
+RTL, and the proof of the RTL against release 1.3's (`make equivalence-release13`).
 
 `make test`, and so CI, also runs every testbench run at three lanes (`make lanes3`) and the unit benches under
 `tests/unit` in the four-state simulator and in Verilator (`make unit`). `make signoff` runs the testbench at four
@@ -451,28 +521,33 @@ lanes on the RTL and both netlists through sign-off. The testbench in the four-s
     make signoff     # from a clean build folder to GDS, the project's own checks, and sign-off at both grades
     make signoff SIGNOFF_FLAGS=--record   # the same, writing each grade's figures to runs/signoff.csv
     make signoff SIGNOFF_FLAGS=--release  # the same, with the release bars
-    make views       # hand-off views in build/views, each grade's Liberty and SDC in build/views/1125 and 1200
+    make views       # hand-off views in build/views, each grade's Liberty and SDC in build/views/1125 and 1200,
+                     # the chain file and a STIL protocol file per grade
+    make scan-capture stuck-at   # the scan test and the stuck-at coverage of the final netlist (in make signoff)
+    make stuck-at-target stuck-at-sample scan-capture-fails   # the coverage target, the faulty-netlist sample and
+                     # the scan test's failing cases, run by hand
     make frame       # release 1.0 rebuilt from its commit in build/release10, and this layout's frame held to it
     make typical     # the typical run's power at both grades on the layout, each against its goal
     make compact-layout compact-views compact-checks compact-typical   # the same for the compact derivative
     make unit-mutants  # the project's RTL mutants, each of which a unit bench must catch
     make leakage     # leakage of the final netlist at SS and FF, for the record
 
-Release 1.4's layout lies in `build/flow` and its views in `build/views`; the compact derivative's in
+The full-size layout lies in `build/flow` and its views in `build/views`; the compact derivative's in
 `build/compact/flow` and `build/compact/views`, from `flow/compact.mk`, which starts from `flow/config.mk`. `make
 test` also places the derivative and runs its floorplan and placed checks, and runs `make unit-mutants`.
 
 Each layout is built once, with six threads (`NUM_CORES`; the layout repeats exactly only at a fixed count), for
 833.3 ps. `make signoff` then runs `signoff/cbe.toml` (1.125 GHz) and `signoff/cbe_1200.toml` (1.2 GHz) side by side
-on release 1.4's layout, and `signoff/cbe_compact.toml` and `cbe_compact_1200.toml` on the derivative, six threads
-each (`SIGNOFF_CORES`), with their logs in `build/signoff/NAME.log`, and passes only if all four give SIGNOFF PASS and
-every project check passes.
+on the full-size layout, and `signoff/cbe_compact.toml` and `cbe_compact_1200.toml` on the derivative, six threads
+each (`SIGNOFF_CORES`), with their logs in `build/signoff/NAME.log`, while the project's checks of the two layouts
+run in turn beside them, and passes only if all four give SIGNOFF PASS and every project check passes.
 
 `build/` is a plain folder in a fresh checkout. The project needs:
 
 - the `signoff` command, which is the project's sign-off;
 - OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD, KLayout and Verilator;
 - Python 3 with pytest, and git for `make frame`;
+- g++ and the CaDiCaL SAT solver's library (Debian's `libcadical-dev`), which the fault simulator's engine links;
 - the synthesis, place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
   which also says which tool runs each step.
 
