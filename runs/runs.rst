@@ -649,3 +649,21 @@ named in the last column gives the paths, cause and fix.
      - 0
      - as r67
      - ``release16``
+   * - r72, ``make signoff SIGNOFF_FLAGS=--release`` in a clone of ``6e5e99a`` (tag ``v1.6``) without tags
+     - SIGNOFF PASS for all four configurations, 30 passed each; both DEF files as r67
+     - as r67
+     - 0
+     - as r67
+     - 0
+     - 0
+     - as r67
+     - ``release16``
+   * - r73 to r75, ``make frame``, the views, typical power and ``.ci/run`` with an empty ``HOME``
+     - frame held; views read back; typical power within goals; CI passed
+     - as r67
+     - 0
+     - as r67
+     - 0
+     - 0
+     - as r67
+     - ``release16``

@@ -115,7 +115,23 @@ machine) built both layouts with r64's checksums, passed every project check on 
 `cbe_compact` and `cbe_compact_1200`. The commits after `7503b62` change the stuck-at sample check, CI's packages,
 documents and records; no input of synthesis, of the layouts or of sign-off changed. Releases 1.4's and 1.5's layouts
 and figures stay in their records and in their tags' `runs/signoff.csv`; release 1.6's figures now stand in its rows.
-The release runs at the tag are listed under Releases and their tags.
+The release runs at the tag:
+
+- `make signoff SIGNOFF_FLAGS=--release` in a clone of the tag `v1.6` (`6e5e99a`) with no tags (run r72) rebuilt
+  both DEF files with r67's checksums, passed every project check and gave
+  `SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the same for `cbe_1200`,
+  `cbe_compact` and `cbe_compact_1200`, with the pending list empty and each `record` check holding its figures (19
+  for the full-size layout's configurations, 20 for the derivative's).
+- `make frame` in a second clone without tags (run r73) rebuilt release 1.0 from its commit and held the full-size
+  layout to its frame: sign-off's frozen check passed 8 of 8, the SRAM places, special wiring and abstract are
+  identical, and the derivative's pins passed the check against release 1.0's DEF, 8 of 8. Its `make views` wrote
+  and read back every view of the full-size layout, the capture SDC, chain file and STIL included, with 0 registers
+  without a setup check in any mode at either grade, and `make compact-views` did the same for the derivative.
+- `make typical` and `make compact-typical` in r73's clone (run r74) measured the typical run on both layouts, each
+  meeting its goal: 15.91 and 17.43 mW on the full-size layout (release 1.4: 15.90 and 17.42 mW) and 15.82 and 17.32
+  mW on the derivative (goals 15.90 and 17.42 mW).
+- `.ci/run` with an empty `HOME` in a clone of `0cc15c8` without tags (run r75) passed. The commits after it change
+  documents and records only.
 
 ## Release 1.5
 
