@@ -33,7 +33,7 @@ First review
    * - R3
      - Gated flops never see a synchronous reset, so stale BIST fail bits survive reset
      - high
-     - Every clock-gate enable is ORed with the domain's reset
+     - A clock-gate enable is ORed with the domain's reset wherever a register behind the gate has a reset
      - gate-level runs from random and all-ones starts; the four-state run after reset
    * - R4
      - Restarting the lane rotation at a macroblock overwrites a lane still scanning (209-beat macroblock)

@@ -4,7 +4,7 @@ Hymettus-CBE integration notes
 Hymettus-CBE is a flat ASAP7 block of 324.00 x 81.00 um that takes quantized coefficients from the transform array on
 its south edge, hands the winning candidate and its coefficients to the entropy coder on its north edge, and is
 controlled and tested from its west edge. It runs on ``clk`` at 1.125 GHz, or at 1.2 GHz in the faster speed grade,
-and on ``reg_clk`` at 200 MHz, and it is fed
+and on ``reg_clk`` at up to 200 MHz, and it is fed
 from VDD and VSS bumps directly above it. These notes give what the top level needs to place, feed, clock, time and
 test it. The behaviour at the ports is specified in the interface note and the design in the plan.
 

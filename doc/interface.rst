@@ -24,7 +24,7 @@ Clocks and resets
      - Core reset, active low. Sampled by ``clk`` through two flops.
    * - ``reg_clk``
      - in
-     - Register port clock, 200 MHz, asynchronous to ``clk``.
+     - Register port clock, up to 200 MHz, asynchronous to ``clk``.
    * - ``reg_rst_n``
      - in
      - Register port reset, active low. Sampled by ``reg_clk`` through two flops.
@@ -153,11 +153,13 @@ Throughput and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With four lanes ``in_ready`` stays high through a macroblock, so a beat can be accepted on every cycle. A build with
-``LANES`` = 3 also drops it for single cycles inside a macroblock, one cycle in four, so that no lane is loaded again
-within four cycles. Otherwise it falls only:
+``LANES`` = 3 also drops it for single cycles, one cycle in four, so that no lane is loaded again within four cycles.
+Such a drop can fall on any beat, a macroblock's first included. Otherwise it falls only:
 
 - at the first beat of a macroblock, while the store half of its parity (macroblock ``n`` uses the half that held
-  macroblock ``n-2``) is still waiting for that macroblock's winner stream to finish and its decision to be accepted;
+  macroblock ``n-2``) is still waiting for that macroblock's winner stream to finish and its decision to be accepted.
+  When nothing else holds the input, ``in_ready`` rises by the second ``clk`` edge after the later of the edges that
+  accept the stream's last word and the decision;
 - while ``CTRL.IN_EN`` is 0;
 - while memory BIST runs;
 - while the core is in reset.
@@ -183,7 +185,7 @@ beat with ``in_mb_last`` high. The input stage checks the order and sets a stick
      - the candidate is disqualified; it still ends at ``in_blk`` 26
    * - ``ERR_CAND``
      - a candidate ID already seen in the macroblock
-     - the later candidate is disqualified
+     - the later candidate is disqualified, and the decision and the stream of that ID are the first candidate's
    * - ``ERR_LAST``
      - ``in_mb_last`` on a beat whose ``in_blk`` is not 26
      - the macroblock ends there, and its last candidate is disqualified
@@ -211,8 +213,10 @@ in the compare with the cost 2^34-1, as an erroneous candidate does, but no ``ST
 as usual, so nothing else changes. A macroblock whose candidates are all skip therefore ends with a tie at 2^34-1,
 which goes to the lowest candidate ID. That candidate's decision carries ``dec_cost`` 2^34-1 and ``dec_bits`` equal to
 its ``in_hdr_bits``, and its 104 words of zeros are streamed. It counts as a skip winner, so the skip run grows by one
-and its coefficient counts are zero, and the lengths of the macroblocks that follow stay exact. A skip candidate in an
-I slice is an ``ERR_KIND`` error whatever ``SKIP_DIS`` holds.
+and its coefficient counts are zero, and the lengths of the macroblocks that follow stay exact. A macroblock whose
+candidates are all disqualified, some by ``SKIP_DIS`` and some by errors, is handled as a macroblock whose candidates
+all have errors (see Protocol errors). A skip candidate in an I slice is an ``ERR_KIND`` error whatever ``SKIP_DIS``
+holds.
 
 Winner stream (north)
 ---------------------
@@ -231,7 +235,7 @@ Winner stream (north)
      - Word accepted at the next edge if ``out_valid`` is high
    * - ``out_data``
      - 64
-     - Four levels, slots ``4g`` to ``4g+3`` of a beat for word ``g``
+     - Four levels, slots ``4g`` to ``4g+3`` of a beat for word ``g``. Slot ``4g+k`` is in bits ``16k+15:16k``
    * - ``out_blk``
      - 5
      - Block index of the word's beat
@@ -268,12 +272,14 @@ Decision (north)
      - Its coded length in bits
    * - ``dec_cost``
      - 34
-     - ``lambda(QP) x dec_bits + dist``, exact
+     - ``LAMBDA[in_qp] x dec_bits + in_dist``, exact, from the winner's ``in_qp`` and ``in_dist``, even where it
+       codes no ``mb_qp_delta``
 
 One decision is sent for each macroblock, in order. Once ``dec_valid`` is high it stays high, with its fields
 unchanged, until the decision is accepted. ``dec_valid`` rises no later than 14 ``clk`` edges after the edge
 that accepts the macroblock's last beat, provided no earlier decision is still waiting for ``dec_ready`` (the design
-takes 13). At most two decisions are held. Ties in cost go to the lowest candidate ID.
+takes 13). At most two decisions are held, and a held decision is offered at the edge that accepts the one before
+it. Ties in cost go to the lowest candidate ID.
 
 Coded length
 ~~~~~~~~~~~~
@@ -337,7 +343,10 @@ Register port (west)
 Every port is timed to ``reg_clk``. An access is a four-phase handshake: the host raises ``reg_req`` with ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` stable, the block performs the access and raises ``reg_ack``, the host lowers
 ``reg_req``, and the block lowers ``reg_ack``. The host must keep its fields stable until ``reg_ack`` rises, and may
-start the next access once ``reg_ack`` is low. An access takes about six ``reg_clk`` cycles.
+start the next access once ``reg_ack`` is low. At the rated clocks and outside resets, ``reg_ack`` rises at the third
+``reg_clk`` edge after the one that first samples ``reg_req`` high, and falls at the third edge after the one that
+first samples it low. A read returns its register's value at one ``clk`` edge between the rise of ``reg_req`` and
+that of ``reg_ack``, the ``IDLE`` bit included.
 
 .. list-table::
    :header-rows: 1

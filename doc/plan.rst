@@ -76,12 +76,12 @@ clock buffers.
 
 Three lanes stay a build option of the top (``LANES`` = 3). A lane takes four cycles a block, so three lanes carry
 three quarters of a block a cycle. The input stage holds a beat for one cycle whenever each of the three cycles before
-it sent one, and ``in_ready`` then falls for single cycles inside a macroblock. The requirement of eight candidates in
-224 cycles holds at four lanes. Scaled by the rate, it is 224 x 4/3 = 298.7 cycles at three lanes, and the testbench
-bounds a three-lane macroblock at 298. The sustained run measures 280 cycles a macroblock at three lanes, against 210
-at four. Its decisions come at most 14 cycles after the last beat (13 at four lanes), because a last beat can wait a
-cycle in the input stage for a free lane. These figures come from ``make lanes3``, which runs the testbench on a copy
-of the top with three lanes, since the bench takes the top without a parameter override.
+it sent one, so ``in_ready`` falls for single cycles on any beat, a macroblock's first included. The requirement of
+eight candidates in 224 cycles holds at four lanes. Scaled by the rate, it is 224 x 4/3 = 298.7 cycles at three lanes,
+and the testbench bounds a three-lane macroblock at 298. The sustained run measures 280 cycles a macroblock at three
+lanes, against 210 at four. Its decisions come at most 14 cycles after the last beat (13 at four lanes), because a last
+beat can wait a cycle in the input stage for a free lane. These figures come from ``make lanes3``, which runs the
+testbench on a copy of the top with three lanes, since the bench takes the top without a parameter override.
 
 Block statistics
 ----------------
@@ -200,8 +200,8 @@ Clocks, resets and crossings
   into ``reg_clk`` flops that drive ``reg_rdata`` (a qualified crossing) and sets ``reg_ack``. The core side of the
   handshake is reset only by ``reg_rst_n``. ``rst_n`` only holds off the start of an access.
 - Clock gates: each lane (open while a block is in its pipeline), the lambda table (open on writes), BIST (open while
-  it runs) and each SRAM (open on an access). Every enable is ORed with the domain's reset, so gated flops see reset.
-  The test enable is ``test_scan_en``.
+  it runs) and each SRAM (open on an access). Where a register behind a gate has a reset, the gate's enable is ORed
+  with the domain's reset, so that register sees it. The test enable is ``test_scan_en``.
 
 Test
 ----
