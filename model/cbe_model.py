@@ -172,12 +172,13 @@ def parse_macroblocks(beats):
 
         if candidate is None:
             candidate = Candidate(beat.cand, beat.kind, beat.qp)
-            if beat.kind == KIND_RESERVED or (beat.kind == KIND_SKIP and not mb.slice_inter):
+            if beat.kind == KIND_RESERVED or (beat.kind == KIND_SKIP and not mb.slice_inter) or beat.qp > 51:
                 candidate.errors |= ERR_KIND
             if any(other.cand == beat.cand for other in mb.candidates):
                 candidate.errors |= ERR_CAND
             mb.candidates.append(candidate)
-            expected = 0 if beat.kind == KIND_INTRA16 else 1
+            # A candidate with a kind error is counted as coded
+            expected = 0 if beat.kind == KIND_INTRA16 and not candidate.errors & ERR_KIND else 1
 
         if beat.blk != expected:
             candidate.errors |= ERR_ORDER
@@ -288,8 +289,6 @@ class Estimator:
         result = CandidateResult(candidate.cand, candidate.kind, candidate.qp, candidate.disqualified)
         if candidate.disqualified:
             return result
-        if candidate.qp > 51:
-            raise UnknownState("in_qp %d has no lambda entry" % candidate.qp)
 
         if candidate.kind == KIND_SKIP:
             result.bits = candidate.hdr_bits

@@ -144,6 +144,23 @@ ERRORS_EXPECTED = [
 ]
 
 
+def test_qp_above_51_is_a_kind_error():
+    # a candidate whose in_qp has no lambda entry is disqualified as ERR_KIND and counted as coded, so an
+    # Intra16x16 candidate that starts at block 0 is out of order too
+    for kind, qp in ((KIND_CODED, 52), (KIND_CODED, 63), (KIND_INTRA16, 55)):
+        blocks = zero_blocks(kind)
+        blocks[1] = slots_from_levels([3, -1], 16)
+        legal = Spec(0, KIND_CODED, 20, zero_blocks(KIND_CODED), hdr_bits=10, dist=5000)
+        (mb,) = parse_macroblocks(serialize(dict(FIRST, slice_inter=0), [legal, Spec(1, kind, qp, blocks, 10, 1)]))
+        good, bad = mb.candidates
+        assert good.errors == 0
+        assert bad.errors == (ERR_KIND | ERR_ORDER if kind == KIND_INTRA16 else ERR_KIND)
+        assert bad.disqualified
+        decision = Estimator(LAMBDAS).decide(mb)
+        assert decision.cand == 0 and decision.cost == decision.bits + 5000
+        assert decision.results[1].cost == DISQUALIFIED_COST
+
+
 def test_error_set_outcomes():
     beats = read_beats(CASES / "errors_beats.hex")
     records = read_hex(CASES / "errors_decisions.hex")[:-1]
