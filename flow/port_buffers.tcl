@@ -48,6 +48,26 @@ proc restore_port_buffers { } {
   puts "port buffer: $restored input ports got their buffer back"
 }
 
+# The repairs of global routing may still remove a port's buffer, and none puts it back, so from there to the check
+# each port buffer is held with dont_touch
+proc hold_port_buffers { held } {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$bterm getIoType] != "INPUT" || [$net getSigType] in {POWER GROUND}
+         || [$bterm getName] in {clk reg_clk} } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [port_buffer_cell [$iterm getInst]] } {
+        [$iterm getInst] setDoNotTouch $held
+        incr count
+      }
+    }
+  }
+  puts "port buffer: [expr { $held ? {held} : {released} }] $count input buffers"
+}
+
 proc check_port_buffers { } {
   set misses [port_buffer_misses]
   foreach miss $misses {

@@ -22,3 +22,4 @@ report_worst_slack -min -digits 1
 # No repair follows, so each port must have its buffer by now
 source [file join [file dirname [info script]] port_buffers.tcl]
 check_port_buffers
+hold_port_buffers 0

@@ -8,3 +8,7 @@ set_global_routing_layer_adjustment M5-M7 0.15
 # The repair after global routing leaves the scan-in pins to the BIST pass of post_grt.tcl
 source [file join [file dirname [info script]] scan_hold.tcl]
 exclude_scan_hold
+
+# PORT BUFFERS
+source [file join [file dirname [info script]] port_buffers.tcl]
+hold_port_buffers 1
