@@ -132,10 +132,14 @@ define release13_job
 	  echo "$(1): exit $$status after $$(($$(date +%s) - start)) s"; tail -1 $(1).out; exit $$status
 endef
 
-$(RELEASE13_DIR)/src/design.json:
+# Release 1.3's RTL with the functional mends made since, so that the proof shows the gating alone changed nothing
+RELEASE13_MENDS := $(TOOLS_ROOT)/tests/equivalence/release13_mends.patch
+
+$(RELEASE13_DIR)/src/design.json: $(RELEASE13_MENDS)
 	rm -rf $(RELEASE13_DIR)/src
 	mkdir -p $(RELEASE13_DIR)/src
 	git -C $(TOOLS_ROOT) archive $(RELEASE13_COMMIT) rtl design.json | tar -x -C $(RELEASE13_DIR)/src
+	patch -p1 -N -s -d $(RELEASE13_DIR)/src < $(RELEASE13_MENDS)
 
 # The references are written anew on each run, because a file list given on the command line can name older files
 .PHONY: eqcheck-release13
