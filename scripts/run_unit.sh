@@ -96,14 +96,19 @@ if ! python3 tests/unit/lane_vectors.py --out "$build/lane" > "$out/logs/lane_ve
   report FAIL "lane vectors" 0 "$out/logs/lane_vectors.log"
 fi
 
+# TOP VECTORS
+if ! python3 tests/unit/top_vectors.py --out "$build/top" > "$out/logs/top_vectors.log" 2>&1; then
+  report FAIL "top vectors" 0 "$out/logs/top_vectors.log"
+fi
+
 # BENCHES
 bench lane cbe_lane_tb "" \
   "cbe_clock_gate cbe_lane_level cbe_lane_run cbe_lane_token cbe_lane_zeros cbe_lane" \
   "+vectors=$build/lane"
 bench input cbe_input_tb "" "cbe_clock_gate cbe_input" \
-  +test=backtoback +test=errors +test=stalls
+  +test=backtoback +test=errors +test=qp +test=stalls
 bench input_lanes3 cbe_input_tb "LANES=3" "cbe_clock_gate cbe_input" \
-  +test=backtoback +test=errors +test=stalls
+  +test=backtoback +test=errors +test=qp +test=stalls
 bench input_skid cbe_input_tb "" "cbe_clock_gate cbe_input" +test=skid
 bench input_skid_lanes3 cbe_input_tb "LANES=3" "cbe_clock_gate cbe_input" +test=skid
 bench store cbe_store_tb "" "cbe_clock_gate cbe_sram_256x64 cbe_input cbe_store" \
@@ -111,6 +116,18 @@ bench store cbe_store_tb "" "cbe_clock_gate cbe_sram_256x64 cbe_input cbe_store"
 bench decide cbe_decide_tb "" "cbe_clock_gate cbe_sram_256x64 cbe_nc cbe_decide"
 bench regs cbe_regs_tb "" "cbe_clock_gate cbe_sync cbe_regs"
 bench mbist cbe_mbist_tb "" "cbe_clock_gate cbe_sram_256x64 cbe_mbist"
+
+# The whole block, with the units of the design's file list
+top_units=$(python3 -c 'import json; print(" ".join(f[4:-3] for f in json.load(open("design.json"))["files"]))')
+top_runs=()
+for case in qp_coded qp_intra16 qp_flag; do
+  top_runs+=("+case=$case +vectors=$build/top")
+done
+for case in order_window faults1 faults2; do
+  top_runs+=("+case=$case +window +vectors=$build/top")
+done
+bench top cbe_top_tb "" "$top_units" "${top_runs[@]}"
+bench top_lanes3 cbe_top_tb "LANES=3" "$top_units" "${top_runs[@]}"
 
 echo "unit benches, $simulator simulator"
 echo "$passed passed, $failed failed"

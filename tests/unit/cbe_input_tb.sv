@@ -180,7 +180,8 @@ module cbe_input_tb;
   logic [8:0] mb_x_next = '0;
   logic       slice_inter_now = 1'b1;
 
-  function automatic void add_candidate(int cand, int kind, int blocks[$]);
+  // A QP from 0 to 63 is sent as given, and a negative one is drawn from 0 to 51.
+  function automatic void add_candidate(int cand, int kind, int blocks[$], int qp = -1);
     pin_beat_t beat;
     for (int i = 0; i < blocks.size(); i++) begin
       beat.coeff = random_coeff();
@@ -188,7 +189,7 @@ module cbe_input_tb;
       beat.mb_last = 1'b0;
       beat.cand = (i == 0) ? 3'(cand) : 3'($urandom());
       beat.kind = (i == 0) ? 2'(kind) : 2'($urandom());
-      beat.qp = (i == 0) ? 6'($urandom_range(0, 51)) : 6'($urandom());
+      beat.qp = (i != 0) ? 6'($urandom()) : (qp < 0) ? 6'($urandom_range(0, 51)) : 6'(qp);
       beat.hdr_bits = 12'($urandom());
       beat.distortion = $urandom();
       beat.mb_x = 9'($urandom());
@@ -201,12 +202,12 @@ module cbe_input_tb;
     end
   endfunction
 
-  function automatic void add_normal(int cand, int kind);
+  function automatic void add_normal(int cand, int kind, int qp = -1);
     int blocks[$];
     for (int b = (kind == 1) ? 0 : 1; b <= 26; b++) begin
       blocks.push_back(b);
     end
-    add_candidate(cand, kind, blocks);
+    add_candidate(cand, kind, blocks, qp);
   endfunction
 
   // Closes the macroblock at beat `last` of those built (all when negative).
@@ -304,7 +305,7 @@ module cbe_input_tb;
     end
 
     if (beat.cand_first) begin
-      kind_bad = (pin.kind == 2'd3) || ((pin.kind == 2'd2) && !ref_held.slice_inter);
+      kind_bad = (pin.kind == 2'd3) || ((pin.kind == 2'd2) && !ref_held.slice_inter) || (pin.qp > 6'd51);
       error_bits[3] = kind_bad;
       error_bits[1] = ref_seen[pin.cand];
       ref_seen[pin.cand] = 1'b1;
@@ -704,6 +705,37 @@ module cbe_input_tb;
     add_mb(2, 3);
   endtask
 
+  // QP 52 to 63 on coded, Intra16x16 and skip candidates, beside legal ones at QP 51 and 0. Each is counted as
+  // coded, so an Intra16x16 candidate that starts at block 0 is also out of order and one that starts at 1 is not.
+  task automatic qp_errors();
+    int blocks[$];
+    for (int b = 1; b <= 26; b++) blocks.push_back(b);
+
+    slice_inter_now = 1'b0;
+    add_normal(0, 0, 51);
+    add_normal(1, 0, 52);
+    add_normal(2, 1, 53);
+    add_normal(3, 0, 54);
+    add_normal(4, 1, 55);
+    add_normal(5, 1, 51);
+    add_candidate(6, 1, blocks, 56);
+    add_normal(7, 0, 57);
+    close_mb();
+
+    slice_inter_now = 1'b1;
+    add_normal(0, 1, 58);
+    add_normal(1, 0, 59);
+    add_normal(2, 2, 60);
+    add_normal(3, 1, 61);
+    add_normal(4, 0, 62);
+    add_normal(5, 1, 63);
+    add_normal(6, 2, 51);
+    add_normal(7, 0, 0);
+    close_mb();
+
+    add_mb(2, 3);
+  endtask
+
   task automatic random_traffic(int count, int error_percent);
     for (int m = 0; m < count; m++) begin
       int n = $urandom_range(1, 8);
@@ -850,6 +882,19 @@ module cbe_input_tb;
         if (error_count[3] != 2) fail($sformatf("ERR_KIND pulses %0d, expected 2", error_count[3]));
         if (error_count[4] != 36) fail($sformatf("ERR_SIZE pulses %0d, expected 36", error_count[4]));
         if (bad_candidates != 10) fail($sformatf("%0d candidates disqualified, expected 10", bad_candidates));
+      end
+
+      // QP above 51, with hand-counted totals.
+      "qp": begin
+        gap_percent = 20;
+        qp_errors();
+        run_until_drained(5000);
+        if (error_count[0] != 5) fail($sformatf("ERR_ORDER pulses %0d, expected 5", error_count[0]));
+        if (error_count[1] != 0) fail($sformatf("ERR_CAND pulses %0d, expected 0", error_count[1]));
+        if (error_count[2] != 0) fail($sformatf("ERR_LAST pulses %0d, expected 0", error_count[2]));
+        if (error_count[3] != 12) fail($sformatf("ERR_KIND pulses %0d, expected 12", error_count[3]));
+        if (error_count[4] != 0) fail($sformatf("ERR_SIZE pulses %0d, expected 0", error_count[4]));
+        if (bad_candidates != 12) fail($sformatf("%0d candidates disqualified, expected 12", bad_candidates));
       end
 
       // Source gaps, slow store halves, enable and BIST drops, errors, and a
