@@ -667,3 +667,30 @@ named in the last column gives the paths, cause and fix.
      - 0
      - as r67
      - ``release16``
+   * - r76, both layouts with the ``ERR_KIND`` mend and release 1.6's flow
+     - full-size: stopped at the port check after global routing (``in_qp[4]`` without its buffer); derivative routed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``release17``
+   * - r77, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``55c30bd``
+     - SIGNOFF PASS for all four configurations; every project check passed
+     - +78.5, +23.0 (full-size); +74.4, +18.9 (derivative)
+     - 0
+     - +8.5, +7.4
+     - 0
+     - 0
+     - 54.52%, 69.05%
+     - ``release17``
+   * - r78, ``make typical``, ``make compact-typical`` and ``make frame`` on r77's layouts
+     - typical power within its goals on both layouts; frame held (frozen 8 of 8, SRAM places, supply wiring and abstract identical)
+     - as r77
+     - 0
+     - as r77
+     - 0
+     - 0
+     - as r77
+     - ``release17``

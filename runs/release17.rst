@@ -1,0 +1,226 @@
+release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r80)
+==========================================================================================================
+
+Release 1.7 mends two defects of release 1.6's RTL, seen at both lane counts and both grades, and lays both layouts
+out again with the mend. The interface note's ``ERR_KIND`` row disqualifies a candidate whose ``in_qp`` is above 51,
+but the input stage judged the error by ``in_kind`` alone. Such a candidate was scored as legal with a lambda of zero
+(the table reads zero past entry 51), so it could win on its distortion, and ``STATUS`` bit 3 stayed clear. The
+second defect was in an assertion only: a disqualified candidate's out-of-order block can wait for an outside count
+at a position that keeps no deferred entry, and ``defer_has_slot`` stopped the simulation on that specified input.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+   * - r76
+     - both layouts built with the mended RTL and release 1.6's flow; the full-size flow stopped at the port check
+       after global routing
+   * - r77
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``55c30bd``
+   * - r78
+     - ``make typical``, ``make compact-typical`` and ``make frame`` on r77's layouts (the same DEF files, rebuilt in
+       the working tree)
+   * - r79
+     - ``.ci/run`` with an empty ``HOME`` in a clone without tags
+   * - r80
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clone of the tag ``v1.7`` without tags
+
+RTL mend
+--------
+
+``rtl/cbe_input.sv`` now sets ``kind_error`` on a candidate's first beat for ``in_qp`` above 51 too, beside kind 3
+and a skip in an I slice. The rest of the error path is unchanged, so the candidate is counted as coded and its first
+beat is expected at ``in_blk`` 1. An Intra16x16 candidate with such a QP that starts at block 0 is therefore also out
+of order, and ``STATUS`` reads 0x109. No other unit judges the kind or the QP: every later unit takes the kind that
+the input stage passes on, and a disqualified candidate's cost is forced to 2^34-1 whatever the lambda table reads.
+
+The antecedent of ``defer_has_slot`` in ``rtl/cbe_nc.sv`` is now qualified by ``!block.bad``. The hardware was
+already right for that input: a block that waits with no entry is never resolved, and a candidate that ends
+disqualified drops its entries at its last block, so the length it would have had is never used. The other
+assertions of ``cbe_nc``, ``cbe_decide``, ``cbe_store``, ``cbe_lane`` and ``cbe_input`` were read for the same
+assumption of legal order on a disqualified candidate, and none makes it. A probe that was not committed (six seeds
+of 200 macroblocks with every error kind, at four and three lanes in both simulators) fired no assertion.
+
+The reference model (``model/cbe_model.py``) flags the same error and counts the candidate as coded, and no longer
+raises its unknown-state error for a QP above 51. The proof against release 1.3's RTL (``make
+equivalence-release13``) applies the same mend to that RTL first (``tests/equivalence/release13_mends.patch``). With
+it the three jobs prove equal with 8,278 registers paired; without it the proof of the gated designs stops with
+unmatched registers, and the target fails.
+
+Tests
+-----
+
+The top-level testbench is the locked one, so the new cases went into unit benches and the model's tests. Each
+failed on release 1.6's RTL (or model) and passes on release 1.7's, in both simulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checks
+     - Release 1.6
+     - Release 1.7
+   * - ``test_qp_above_51_is_a_kind_error`` (model)
+     - ``ERR_KIND`` on in_qp 52, 63 (coded) and 55 (Intra16x16, also ``ERR_ORDER``), cost 2^34-1, the legal
+       candidate wins
+     - fails, ``assert 0 == 8``
+     - passes
+   * - input bench ``+test=qp``, four and three lanes
+     - in_qp 52 to 63 on coded, Intra16x16 and skip first beats beside legal ones at 51 and 0; each beat's error
+       pulse, disqualification, coded count; 12 ``ERR_KIND`` and 5 ``ERR_ORDER`` pulses
+     - fails, ``beat_bad 0, expected 1``
+     - passes
+   * - block bench ``qp_coded``, ``qp_intra16``, ``qp_flag``
+     - the defect's input: candidate 0 wins with ``dec_bits`` 10 and ``dec_cost`` 5000, its 104 words, ``STATUS``
+       0x108 (0x109 for Intra16x16); and the flag where the legal candidate wins anyway
+     - fails, ``cand 1 bits 86 cost 1``, and ``STATUS`` 0x100
+     - passes
+   * - block bench ``order_window``
+     - the out-of-order candidate in the second column while the outside counts wait, with assertions on;
+       ``STATUS`` 0x101, the legal candidate's 173 bits
+     - fails, ``defer_has_slot``
+     - passes
+   * - block bench ``faults1``, ``faults2``
+     - 150 macroblocks each of faulty and legal candidates in that window; every decision and stream word against the
+       model; at least one disqualified block waits with no entry (17 to 24 a run)
+     - fails, wrong winners and ``defer_has_slot``
+     - passes
+
+The block bench (``tests/unit/cbe_top_tb.sv``, with ``tests/unit/top_vectors.py`` for the expected values) runs at
+four and three lanes in ``make unit``. All 31 unit runs pass in both simulators, and both RTL mutants of
+``tests/mutants`` are still caught. Verilator stops at the first failed assertion. The four-state simulator reports
+it and runs on, and only its exit status fails the run, which the unit script judges.
+
+Layout
+------
+
+In r76 the full-size flow stopped after global routing: the repair there removed the buffer of ``in_qp[4]``, which
+now feeds the kind check and so lies on a longer path to the input register, and the port check found the port
+driving logic. The flow restores port buffers after global placement but had nothing after that point. The input
+ports' buffers (385) are now held with dont_touch from before global routing until the port check, and released
+after it (``flow/port_buffers.tcl``, ``flow/pre_grt.tcl``, ``flow/post_grt.tcl``). Both layouts were placed and routed
+again from the new netlist. No ECO or metal change was made, and none of earlier releases' ECO scripts is in the
+flow. The layouts of r77 and of the working tree have the same DEF checksums.
+
+.. list-table:: Release 1.6 (r67) against release 1.7 (r77), from sign-off unless named
+   :header-rows: 1
+
+   * - Figure
+     - Full-size, 1.6
+     - Full-size, 1.7
+     - Derivative, 1.6
+     - Derivative, 1.7
+   * - Setup at SS, 1.125 and 1.2 GHz (``func`` and ``capture``)
+     - +67.1, +11.6 ps
+     - +78.5, +23.0 ps
+     - +73.5, +18.0 ps
+     - +74.4, +18.9 ps
+   * - Hold at FF and SS
+     - +6.7, +21.4 ps
+     - +8.5, +24.2 ps
+     - +6.4, +19.2 ps
+     - +7.4, +22.4 ps
+   * - Virus power, 1.125 and 1.2 GHz
+     - 35.91, 38.03 mW
+     - 35.75, 37.86 mW
+     - 35.60, 37.71 mW
+     - 35.60, 37.70 mW
+   * - Typical power (``make typical``)
+     - 15.91, 17.43 mW
+     - 15.84, 17.35 mW (r78)
+     - 15.82, 17.32 mW
+     - 15.72, 17.23 mW (r78)
+   * - Drop VDD, VSS at 1.2 GHz
+     - 0.97%, 0.74%
+     - 1.00%, 0.77%
+     - 1.00%, 0.97%
+     - 0.99%, 0.98%
+   * - Utilization placed, final
+     - 53.71%, 54.87%
+     - 53.62%, 54.52%
+     - 67.75%, 69.09%
+     - 67.60%, 69.05%
+   * - SLVT share, final
+     - 4.0%
+     - 7.1%
+     - 6.8%
+     - 5.2%
+   * - Clock buffers (``scripts/clock_tree.py``)
+     - 591
+     - 539
+     - 548
+     - 498
+   * - Wire
+     - 387,059 um
+     - 389,844 um
+     - 357,596 um
+     - 352,066 um
+   * - DEF sha256
+     - ``44c4d3cf7f094e0e...``
+     - ``bd8443866cbcbf7f...``
+     - ``bc49c4f2e2d74a45...``
+     - ``9f1888632aa96bdc...``
+
+At 1.2 GHz the worst setup path of the full-size layout runs from ``u_nc.deferred_valid`` to ``u_decide.sum_q``
+(+23.0 ps), and the worst hold at FF is +8.5 ps. The typical power stays within release 1.4's 15.90 and 17.42 mW on
+both layouts, and the derivative's virus power within its goals of 35.87 and 37.99 mW.
+
+The full-size layout's SLVT share passed release 1.3's 5.1%, so it was traced by step with ``scripts/vt_trace.py``:
+3.7% after synthesis, 5.4% after placement, 7.3% after the tree and its repair, 7.1% at the end. Of the 885 SLVT
+cells added at the tree, 533 are the tree builder's own buffers: on this layout it kept every leaf buffer in one SLVT
+family, where on the derivative it took RVT ones. The derivative came out at 5.2%, with no SLVT clock buffer. Both
+stay far under the limit of 35%.
+
+Sign-off and checks
+-------------------
+
+r77 built both layouts from a clean build folder and gave ``SIGNOFF PASS`` with 29 passed (``record`` not
+applicable, since it writes) for ``cbe``, ``cbe_1200``, ``cbe_compact`` and ``cbe_compact_1200``, in 3,861 s. Every
+project check passed on both layouts: the floorplan checks (35 of 35 each), the placed checks, both netlist proofs,
+scan shift, the four-state runs, the SLVT share, ``make reset-timing``, the scan views, the stuck-at run and the scan
+test (64 patterns, 0 mismatches, in both simulators at 1.2 GHz and in the four-state one at 1.125 GHz).
+
+::
+
+   SIGNOFF PASS cbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS cbe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS cbe_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS cbe_compact_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   PASS stuck_at: 3978 patterns, testable coverage 87.17%, fault coverage 79.92%
+   PASS stuck_at: 4136 patterns, testable coverage 86.70%, fault coverage 79.50%
+
+The stuck-at run of ``make signoff`` spends 600 s on test generation, so its coverage (87.17% and 86.70% of the
+testable faults) is below r69's 1,800-s figures for release 1.6 (89.10% and 89.11%) and is no measure of the mend.
+The plan's 98% target stays missed.
+
+Frame and typical power
+-----------------------
+
+``make frame`` (r78) rebuilt release 1.0 from its commit and held the full-size layout to its frame, and the
+derivative's pins to release 1.0's edges, order and layers::
+
+   PASS  frozen       8 of 8 items passed, 58 s
+   PASS special wiring: 89390 lines against 89390, 0 differ
+   PASS abstract: 90585 bytes against 90585, identical
+   frame: 10 SRAMs, 0 differences
+   pin frame: 570 signal ports, 0 of 8 checks failed
+
+Its ``make views`` wrote and read back every view of the full-size layout, the SDC of each mode matching its source
+and no register untimed. ``make compact-views`` was not run. ``make typical`` gave 15.838 and 17.345 mW and ``make
+compact-typical`` 15.724 and 17.228 mW, each under its goal of 15.90 and 17.42 mW.
+
+What failed or went unchecked
+-----------------------------
+
+- r76's port check stop, described above, was the only failure.
+- The stuck-at coverage was not run with 1,800 s of test generation on the new netlists, and the fault simulator's
+  sample check (``make stuck-at-sample``) and ``make scan-capture-fails`` were not run on them.
+- The DRC windows of the new layouts were not drawn beyond sign-off's own draw (60 and 47 windows).
+- The block bench holds both outputs ready, sends without gaps and resets once, and reads three of the resolver's
+  internal names to count the waiting blocks. Its random runs hold no ``ERR_CAND``, ``ERR_LAST``, ``ERR_SIZE`` or
+  all-disqualified macroblock; only the uncommitted probe covered those.
+- The mutants of ``tests/mutants`` were run in Verilator only.

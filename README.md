@@ -7,15 +7,16 @@ coefficients to the entropy coder. It is one flat block in ASAP7, with four lane
 eight-bank residual store and a two-bank above-row count buffer), a register port on its own clock and a memory BIST
 controller. Each layout serves two speed grades: 1.125 GHz and 1.2 GHz.
 
-![Routed layout of release 1.4](doc/layout.png)
+![Routed layout of release 1.7](doc/layout.png)
 
-Release 1.6 is this commit's design. It keeps release 1.5's RTL and its two layouts, the full-size one in release
-1.0's frame and the compact derivative in a 4:1 outline of 289.44 x 72.36 um (79.8% of release 1.0's die area), and
-closes their test hand-off: an at-speed capture mode signed off at both grades, the chains and the test protocol as
-views, a serial scan test of each final netlist and a measured stuck-at coverage (section Release 1.6). Both layouts
-were placed and routed again. `make signoff` builds and signs off both layouts at both grades.
+Release 1.7 is this commit's design. It is release 1.6 with two mends of the RTL: a candidate whose `in_qp` is above
+51 is now an `ERR_KIND` error, disqualified and flagged in `STATUS`, as the interface note specifies, and an
+assertion of the nC resolver no longer fires on a disqualified candidate's blocks (section Release 1.7). Both
+layouts, the full-size one in release 1.0's frame and the compact derivative in a 4:1 outline of 289.44 x 72.36 um
+(79.8% of release 1.0's die area), were placed and routed again with the mend. `make signoff` builds and signs off
+both layouts at both grades in every mode.
 
-![Routed layout of the compact derivative](doc/compact/layout.png)
+![Routed layout of release 1.7's compact derivative](doc/compact/layout.png)
 
 Release 1.4 draws less power than release 1.3 with the same function, ports, register map, `ID` (0x43424503),
 abstract and speed grades: most registers stand behind clock gates, and the SRAMs are clocked from their slice's tap
@@ -26,8 +27,8 @@ the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-This table is release 1.4's layout; sections Release 1.5 and Release 1.6 put the derivative's and release 1.6's
-layouts' figures beside it. All figures are
+This table is release 1.4's layout; sections Release 1.5, 1.6 and 1.7 put the derivative's and the later layouts'
+figures beside it. All figures are
 from run r45, the `make signoff SIGNOFF_FLAGS=--record` run from a clean checkout of commit `0d9f01b`, unless the last
 column names another run. Release 1.5's clean run (r58, commit `7232b10`) rebuilt the same DEF and recorded the same
 figures. Its verdicts are **SIGNOFF PASS** for `cbe` (1.125 GHz) and for
@@ -54,7 +55,7 @@ described in [runs/release14.rst](runs/release14.rst), which also compares them 
 | Size | about 50,000 cells, ten 256x64 SRAMs | 36,472 cells after synthesis (8,260 registers, 139 clock gates), 43,257 placed cells; ten SRAMs | the same | r45, sign-off `size`, `placement` |
 | Verification | self-checking bench, coverage, mutants | 12 of 12 runs pass on the RTL and on both netlists; lines 99.7%, branches 95.8% (release 1.3: 98.7%); mutants 29 of 30 and 18 of 20 | the same runs at 1.2 GHz; lines 100%, branches 96.4%; mutants 29 of 30 and 18 of 20 | r45, sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 | BIST | passes in simulation on the final netlist; finds intra-word coupling | as release 1.3; 17,923 cycles a run (15.93 us) | 14.94 us a run | r45, sign-off `gatesim`, `faults` |
-| Equivalence | final netlist equal to the RTL; release 1.4's RTL equal to release 1.3's | proved register by register; the RTL against release 1.3's with each clock gate read as its enable (8,278 registers) | the same netlist | r45, sign-off `rtl`, `equiv`; `make equivalence-release13` |
+| Equivalence | final netlist equal to the RTL; release 1.4's RTL equal to release 1.3's | proved register by register; the RTL against release 1.3's with each clock gate read as its enable (8,278 registers), with release 1.7's `ERR_KIND` mend applied to release 1.3's RTL since release 1.7 | the same netlist | r45, sign-off `rtl`, `equiv`; `make equivalence-release13` |
 | Spare cells | for metal-only fixes | 20 groups, 420 cells with 40 SDFH flops, off the chains, none used | the same | r45, `make check_floorplan` |
 | Frame of release 1.0 | same die, pins, pin order, SRAM places, grid | ports, pins, pin order, outline and V7 to M9 unchanged; SRAM places, supply wiring and `cbe.lef` identical | one abstract for both | r47, `make frame` |
 
@@ -65,6 +66,56 @@ release 1.3 (`ir_r30_1200_*.png`), release 1.2 (`ir_r24_*.png`), before and afte
 release 1.0 (`ir_final_*.png`, r17) and release 1.1 (`ir_eco1_*.png`, r19). The table of runs is
 [runs/runs.rst](runs/runs.rst). Chip integration takes the block with [doc/integration.rst](doc/integration.rst),
 whose section Release 1.4 gives what changes for the top.
+
+## Release 1.7
+
+Release 1.7 mends two defects of release 1.6's RTL and lays both layouts out again. The record is
+[runs/release17.rst](runs/release17.rst).
+
+- The input stage judged `ERR_KIND` by `in_kind` alone, so a candidate with `in_qp` 52 to 63 was scored as legal with
+  a lambda of zero and could win, with `STATUS` bit 3 clear. It now sets the error on such a first beat too, and the
+  candidate is disqualified and counted as coded, as the interface note's section Protocol errors specifies. The
+  reference model does the same.
+- The resolver's assertion `defer_has_slot` fired when a disqualified candidate's out-of-order block waited for an
+  outside count at a position with no deferred entry. The hardware drops that candidate's entries and length, so only
+  the assertion changed: it now holds for candidates not yet disqualified.
+- A bench of the whole block (`tests/unit/cbe_top_tb.sv`, in `make unit` at four and three lanes) plays the defects'
+  inputs and seeded runs of faulty candidates with every assertion in force, and the input unit bench checks in_qp 52
+  to 63 on every kind. Each new case fails on release 1.6's RTL.
+- The repair after global routing took out the buffer of `in_qp[4]`, which now lies on a longer path, and the flow
+  stopped at its port check. The input ports' buffers are now held from global routing to that check.
+- `make equivalence-release13` applies the same mend to release 1.3's RTL before its proof.
+
+| Target | Limit or goal | Full-size, 1.125 GHz | Full-size, 1.2 GHz | Derivative, 1.125 GHz | Derivative, 1.2 GHz | Run |
+|---|---|---|---|---|---|---|
+| Verdict, modes `func`, `shift`, `mbist`, `capture` | SIGNOFF PASS with every project check | PASS | PASS | PASS | PASS | r77 |
+| Setup at SS, TT, FF (`func` and `capture`) | grade's period, 27 ps uncertainty, 5% OCV | +78.5, +210.1, +269.4 ps | +23.0, +154.6, +213.9 ps | +74.4, +197.9, +258.4 ps | +18.9, +142.4, +202.9 ps | r77, sign-off `slack` |
+| Hold at SS, TT, FF | 8 ps uncertainty | +24.2, +17.0, +8.5 ps | the same | +22.4, +15.1, +7.4 ps | the same | r77 |
+| Virus power | derivative at most 35.87 and 37.99 mW | 35.75 mW | 37.86 mW | 35.60 mW | 37.70 mW | r77, sign-off `power`, `goals` |
+| Typical power (`test=stalls`) | at most 15.90 and 17.42 mW | 15.84 mW | 17.35 mW | 15.72 mW | 17.23 mW | r78, `make typical`, `make compact-typical` |
+| Static drop, VDD and VSS | 2.4% | 0.94%, 0.73% | 1.00%, 0.77% | 0.93%, 0.93% | 0.99%, 0.98% | r77, sign-off `ir` |
+| Utilization placed, final; SLVT share | 53%; 35% at most | 53.62%, 54.52%; 7.1%, traced by step | the same | 67.60%, 69.05%; 5.2%, traced by step | the same | r77 |
+| Scan test, 64 patterns, all eight chains | every unload equal to the parallel-loaded copy and the patterns' known bits | pass in the four-state simulator | pass in both simulators | pass in the four-state simulator | pass in both simulators | r77 (`make scan-capture`) |
+| Stuck-at coverage of testable faults | 98% (plan) | 87.17%, 3,978 patterns | the same patterns | 86.70%, 4,136 patterns | the same patterns | r77 (600 s of test generation) |
+| DEF sha256 | | `bd8443866cbcbf7f...` | the same | `9f1888632aa96bdc...` | the same | r77 |
+
+In the scan test row the grades are as the Makefile runs them: Verilator at 1.2 GHz only, since its zero-delay run
+does not depend on the period.
+
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `55c30bd` (run r77, 64 minutes) built both layouts,
+passed every project check on both, and gave
+`SIGNOFF PASS cbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, and the same for `cbe_1200`,
+`cbe_compact` and `cbe_compact_1200`. The commits after `55c30bd` add the unit benches, documents and records; no
+input of synthesis, of the layouts or of sign-off changed. The full-size layout's SLVT share rose to 7.1%, because
+the tree builder kept its 533 leaf buffers in one SLVT family (the derivative's are RVT); the trace by step is in the
+record. Release 1.6's layouts and figures stay in its record and in its tag's `runs/signoff.csv`.
+
+`make frame` in the working tree, on the layouts that r77 rebuilt with the same checksums (run r78), rebuilt release
+1.0 from its commit and held the full-size layout to its frame: sign-off's frozen check passed 8 of 8, the SRAM
+places, special wiring and abstract are identical to release 1.0's, and the derivative's pins passed 8 of 8 against
+release 1.0's DEF. Its `make views` wrote and read back every view of the full-size layout, with no untimed register
+in any mode. `make compact-views` was not run. `make typical` and `make compact-typical` (r78) gave 15.84 and 17.35
+mW and 15.72 and 17.23 mW, each within its goal.
 
 ## Release 1.6
 
@@ -365,7 +416,8 @@ power was measured on its own layout (r36) by copying release 1.4's `signoff/cbe
 | 1.1 | `v1.1`, `f30ce9d` | release 1.0 with a metal-only ECO in 11 spare cells: `CTRL.SKIP_DIS`, `ID` 0x43424502 | `git checkout v1.1 && make signoff` (release 1.0, then ECO 1 on it, from `eco/` and `flow/eco1.tcl` at that tag) | [runs/eco1.rst](runs/eco1.rst) |
 | 1.2 | `v1.2`, `b273cc1` | a new layout in release 1.0's frame: release 1.1 folded in, `ID` 0x43424503, BIST over seven backgrounds (17,923 cycles) | `git checkout v1.2 && make signoff`: that tag's constraints, flow and `signoff/cbe.toml` build and judge the 1.125 GHz layout of r24 (r27 rebuilt its DEF, sha256 `1a7d1df61de6757a...`, with `make layout`); the tag holds no 1.2 GHz configuration | [runs/release12.rst](runs/release12.rst) |
 | 1.3 | `v1.3`, `8056a6b` | release 1.2's design with the 1.2 GHz speed grade: one layout at 833.3 ps, signed off at 1.125 GHz (`cbe`) and 1.2 GHz (`cbe_1200`) in release 1.0's frame | `git checkout v1.3 && make signoff` (both grades side by side; r35 rebuilt DEF sha256 `1a80b0d2d85700fe...`) | [runs/release13.rst](runs/release13.rst) |
-| 1.6 | `v1.6` | both layouts placed and routed again with the flow's narrowed reset false path; mode `capture` signed off at both grades; chain file and STIL per layout; scan test and stuck-at coverage | `git checkout v1.6 && make signoff` (four configurations), then `make frame`, `make compact-views`, `make typical`, `make compact-typical`; `make scan-capture-fails`, `make stuck-at-target` and `make stuck-at-sample` by hand | [runs/release16.rst](runs/release16.rst) |
+| 1.7 | `v1.7` | release 1.6 with in_qp above 51 an `ERR_KIND` error and the resolver's deferred-slot assertion mended; both layouts placed and routed again, the input ports' buffers held through global routing | `git checkout v1.7 && make signoff` (four configurations), then `make frame`, `make typical`, `make compact-typical` | [runs/release17.rst](runs/release17.rst) |
+| 1.6 | `v1.6`, `6e5e99a` | both layouts placed and routed again with the flow's narrowed reset false path; mode `capture` signed off at both grades; chain file and STIL per layout; scan test and stuck-at coverage | `git checkout v1.6 && make signoff` (four configurations), then `make frame`, `make compact-views`, `make typical`, `make compact-typical`; `make scan-capture-fails`, `make stuck-at-target` and `make stuck-at-sample` by hand | [runs/release16.rst](runs/release16.rst) |
 | 1.5 | `v1.5`, `d056da0` | release 1.4's layout, and a compact derivative of the same RTL in a 4:1 outline of 289.44 x 72.36 um (79.8% of release 1.0's area) with release 1.0's pin edges, order and layers | `git checkout v1.5 && make signoff` (both layouts, four configurations), then `make typical`, `make compact-typical` and `make compact-views` | [runs/release15.rst](runs/release15.rst) |
 | 1.4 | `v1.4`, `d375139` | release 1.3's function, ports and grades with less power: clock gates on the free-running registers, SRAM gates on the taps, a scan-in hold pass, a BIST pass kept to its own paths; the virus run 15% and the typical run 30% below release 1.3 | `git checkout v1.4 && make signoff` (r51 rebuilt DEF sha256 `f594b82f391643ee...` without tags in the checkout), then `make typical` for the typical run | [runs/release14.rst](runs/release14.rst) |
 
@@ -373,6 +425,12 @@ power was measured on its own layout (r36) by copying release 1.4's `signoff/cbe
 
 Closed:
 
+- Release 1.7: a candidate with `in_qp` above 51 disqualified and flagged as `ERR_KIND` in the RTL and the model;
+  the resolver's `defer_has_slot` assertion qualified by the candidate's disqualification; a unit bench of the whole
+  block and an input-bench case that fail on release 1.6's RTL and pass; both layouts laid out again with the input
+  ports' buffers held through global routing, signed off at both grades in every mode with every project check
+  passing (r77); typical power within its goals on both (r78)
+  ([runs/release17.rst](runs/release17.rst)).
 - Release 1.6: mode `capture` at each grade's period signed off on both layouts at both grades with every project
   check passing (r67); the chains and the test protocol as views read back against the netlist; the scan test of
   each final netlist in both simulators, seen to fail on a swapped chain and a reset pulse; stuck-at coverage by
@@ -426,8 +484,9 @@ Closed:
 
 Open and known weaknesses:
 
-- Stuck-at coverage misses the plan's 98% on its definition: 89.10% and 89.11% of the testable faults on the two
-  layouts (r69), since about 24,000 faults that the test generator proves untestable under the protocol count as
+- Stuck-at coverage misses the plan's 98% on its definition: 89.10% and 89.11% of the testable faults on release
+  1.6's two layouts (r69, 1,800 s of test generation), and 87.17% and 86.70% on release 1.7's with the 600 s of
+  `make signoff` (r77; the longer run was not repeated), since about 24,000 faults that the test generator proves untestable under the protocol count as
   testable. Most lie on the load-enable multiplexers in front of gated registers, which only a closed gate uses.
   Without them the figures are 99.10% and 98.80%. `make stuck-at-target` fails, and stays as a listed miss.
 - What scan does not test: faults that need a reset pin low in capture (the protocol holds both high), the logic that
@@ -443,11 +502,20 @@ Open and known weaknesses:
   read back only by the project's own reader.
 - The scan enable's tree is held constant in every timed mode and is not timed; the protocol gives it a dead cycle
   of 10 ns to settle. The power and drop of capture with random loaded states were not analysed.
+- Release 1.7's layouts had only sign-off's own DRC draw (60 and 47 windows, passing); the window draws below are
+  release 1.6's layouts'. `make stuck-at-sample` and `make scan-capture-fails` were not run on release 1.7's
+  netlists.
+- The block bench of release 1.7 holds both outputs ready, sends without gaps, resets once and reads three internal
+  names of the resolver; its random runs hold no `ERR_CAND`, `ERR_LAST`, `ERR_SIZE` or all-disqualified macroblock.
+  The four-state simulator reports a failed assertion and runs on, so only its exit status fails the run.
+- The full-size layout's tree builder kept its leaf buffers in one SLVT family, which took the SLVT share to 7.1%
+  (release 1.6: 4.0%), under the limit of 35%; the derivative's tree is RVT. The flow does not pin the family.
 - DRC windows of release 1.6's layouts (r71): all 157 of the derivative's row windows and 221 of the full-size
   layout's 222 were drawn by full `drc` runs, each passing. The full-size layout's window (32,2) was drawn by none
   of 49 draws. Release 1.4's windows (29,5) and (29,6), which no earlier draw reached, were drawn on the new layout.
-- The derivative's power margins are thin: 0.27 and 0.28 mW under release 1.4's virus power (35.87 and 37.99 mW),
-  and 0.08 and 0.10 mW under its typical power (15.90 and 17.42 mW, r65), 0.6% or less.
+- The derivative's power margins are thin: 0.27 and 0.29 mW under release 1.4's virus power (35.87 and 37.99 mW,
+  r77), and 0.18 and 0.19 mW under its typical power (15.90 and 17.42 mW, r78), 1.2% or less. The full-size layout's
+  typical power is 0.06 and 0.07 mW under the same figures.
 - The derivative's drop holds only for the bump phase that the integration notes give (columns half a pitch off the
   die's centre line). No other phase was analysed, and a grid centred on the die would land five columns only.
 - No outline smaller than 252 rows was tried; the plan puts the floor at 249 rows.
