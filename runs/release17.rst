@@ -103,8 +103,8 @@ now feeds the kind check and so lies on a longer path to the input register, and
 driving logic. The flow restores port buffers after global placement but had nothing after that point. The input
 ports' buffers (385) are now held with dont_touch from before global routing until the port check, and released
 after it (``flow/port_buffers.tcl``, ``flow/pre_grt.tcl``, ``flow/post_grt.tcl``). Both layouts were placed and routed
-again from the new netlist. No ECO or metal change was made, and none of earlier releases' ECO scripts is in the
-flow. The layouts of r77 and of the working tree have the same DEF checksums.
+again from the new netlist. No ECO or metal change was made. The only earlier ECO, release 1.1's ECO 1, is kept in
+``eco/release11`` outside the build and CI, and runs at commit ``f30ce9d`` (tag ``v1.1``). The layouts of r77 and of the working tree have the same DEF checksums.
 
 .. list-table:: Release 1.6 (r67) against release 1.7 (r77), from sign-off unless named
    :header-rows: 1

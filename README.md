@@ -650,3 +650,4 @@ run in turn beside them, and passes only if all four give SIGNOFF PASS and every
 | `signoff/` | sign-off configurations of the two grades (`cbe.toml` at 1.125 GHz, `cbe_1200.toml` at 1.2 GHz, both with `cbe_common.toml`), the typical run's power at each grade (`cbe_typical.toml`, `cbe_1200_typical.toml`, each with its own limits file), the frame check against release 1.0 (`cbe_frame.toml`), locked limits, pending list |
 | `doc/` | plan, interface, design review, integration notes, drop maps, layout picture |
 | `runs/` | table of runs and a record of each run that decided something |
+| `eco/release11/` | release 1.1's ECO 1 on release 1.0's layout, as it stood at commit `f30ce9d` (tag `v1.1`), where it runs from its original paths (`eco/*.patch`, `flow/eco1*.tcl`, `scripts/eco_*`, `signoff/cbe_eco1.toml`) through that commit's `make signoff`; neither the build nor CI reads it, and no later layout needs an ECO |
