@@ -205,7 +205,8 @@ def main():
     parser.add_argument('--jobs', type=int, default=2)
     args = parser.parse_args()
 
-    results, out = Path(args.results), Path(args.out)
+    # Absolute, since each simulation runs in its own folder
+    results, out = Path(args.results).resolve(), Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     header, patterns = read_pattern_file(results / 'patterns.txt')
     chains = json.loads((results / 'chains.json').read_text())
