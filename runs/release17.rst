@@ -1,4 +1,4 @@
-release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r80)
+release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r81)
 ==========================================================================================================
 
 Release 1.7 mends two defects of release 1.6's RTL, seen at both lane counts and both grades, and lays both layouts
@@ -28,6 +28,8 @@ Runs
      - ``.ci/run`` with an empty ``HOME`` in a clone without tags
    * - r80
      - ``make signoff SIGNOFF_FLAGS=--release`` in a clone of the tag ``v1.7`` without tags
+   * - r81
+     - ``make scan-capture-fails``, ``make compact-views`` and ``make stuck-at-sample`` in r77's clone
 
 RTL mend
 --------
@@ -197,6 +199,23 @@ The stuck-at run of ``make signoff`` spends 600 s on test generation, so its cov
 testable faults) is below r69's 1,800-s figures for release 1.6 (89.10% and 89.11%) and is no measure of the mend.
 The plan's 98% target stays missed.
 
+Release runs
+------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clone of the tag ``v1.7`` (``34726fc``) with no tags (r80, 4,049 s)
+rebuilt both DEF files with r77's checksums, passed every project check on both layouts, and gave the four verdicts
+below, with the pending list empty and each ``record`` check holding r77's figures. ``.ci/run`` with an empty
+``HOME`` in a clone of ``6d7133c`` without tags (r79) passed in 1,108 s, with 31 unit runs passing in each
+simulator, among them the block bench at four and three lanes. The commits after ``6d7133c`` change documents,
+records, the kept copy of ECO 1 and the stuck-at sample check, which CI does not run.
+
+::
+
+   SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS cbe_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS cbe_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS cbe_compact_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Frame and typical power
 -----------------------
 
@@ -210,17 +229,28 @@ derivative's pins to release 1.0's edges, order and layers::
    pin frame: 570 signal ports, 0 of 8 checks failed
 
 Its ``make views`` wrote and read back every view of the full-size layout, the SDC of each mode matching its source
-and no register untimed. ``make compact-views`` was not run. ``make typical`` gave 15.838 and 17.345 mW and ``make
+and no register untimed, and ``make compact-views`` (r81) did the same for the derivative, with 132 read-back checks
+passing and none failing. ``make scan-capture-fails`` (r81) failed the scan test of the full-size netlist as it
+should: 42 of 64 patterns failed with two flops of chain 2 swapped (first line "MISMATCH pattern 0 chain 2 position
+200: serial 0, reference 1"), and the reset assertion fired on a reset pulse in the capture of pattern 5. ``make typical`` gave 15.838 and 17.345 mW and ``make
 compact-typical`` 15.724 and 17.228 mW, each under its goal of 15.90 and 17.42 mW.
 
 What failed or went unchecked
 -----------------------------
 
 - r76's port check stop, described above, was the only failure.
-- The stuck-at coverage was not run with 1,800 s of test generation on the new netlists, and the fault simulator's
-  sample check (``make stuck-at-sample``) and ``make scan-capture-fails`` were not run on them.
+- The stuck-at coverage was not run with 1,800 s of test generation on the new netlists. ``make stuck-at-sample``
+  and ``make scan-capture-fails`` ran on the full-size netlist only. The sample check first failed before judging
+  any fault, because its simulations run in their own folders and took the Makefile's relative build path; with the
+  paths made absolute (``scripts/stuck_at_check.py``) the 20 sampled faults (10 detected, 10 not detected or
+  untestable) all agree with the simulator, and the good machine's 1,063,985 known bits equal the simulator's.
 - The DRC windows of the new layouts were not drawn beyond sign-off's own draw (60 and 47 windows).
 - The block bench holds both outputs ready, sends without gaps and resets once, and reads three of the resolver's
   internal names to count the waiting blocks. Its random runs hold no ``ERR_CAND``, ``ERR_LAST``, ``ERR_SIZE`` or
   all-disqualified macroblock; only the uncommitted probe covered those.
 - The mutants of ``tests/mutants`` were run in Verilator only.
+- The locked top-level testbench's own reference judges ``ERR_KIND`` without the QP and none of its runs sends
+  ``in_qp`` above 51, so sign-off's bench, coverage and mutants do not exercise the mend; only the unit benches and
+  the model's tests do.
+- The layout pictures (``doc/layout.png``, ``doc/compact/layout.png``) were drawn by the flow's ``layout_picture``
+  target from the working tree's DEF files, whose checksums equal r77's.

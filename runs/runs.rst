@@ -694,3 +694,31 @@ named in the last column gives the paths, cause and fix.
      - 0
      - as r77
      - ``release17``
+   * - r79, ``.ci/run`` with an empty ``HOME`` in a clone of ``6d7133c`` without tags
+     - passed in 1,108 s
+     - as r77
+     - 0
+     - as r77
+     - 0
+     - 0
+     - as r77
+     - ``release17``
+   * - r80, ``make signoff SIGNOFF_FLAGS=--release`` in a clone of ``34726fc`` (tag ``v1.7``) without tags
+     - SIGNOFF PASS for all four configurations, 30 passed each; both DEF files as r77
+     - as r77
+     - 0
+     - as r77
+     - 0
+     - 0
+     - as r77
+     - ``release17``
+   * - r81, ``make scan-capture-fails``, ``make compact-views`` and ``make stuck-at-sample`` in r77's clone
+     - the scan test fails on a swapped chain and a reset pulse; the derivative's views read back; the fault sample
+       of 20 agrees with the simulator
+     - as r77
+     - 0
+     - as r77
+     - 0
+     - 0
+     - as r77
+     - ``release17``

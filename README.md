@@ -110,11 +110,20 @@ input of synthesis, of the layouts or of sign-off changed. The full-size layout'
 the tree builder kept its 533 leaf buffers in one SLVT family (the derivative's are RVT); the trace by step is in the
 record. Release 1.6's layouts and figures stay in its record and in its tag's `runs/signoff.csv`.
 
+The release runs:
+
+- `make signoff SIGNOFF_FLAGS=--release` in a clone of the tag `v1.7` (`34726fc`) with no tags (run r80, 67
+  minutes) rebuilt both DEF files with r77's checksums, passed every project check and gave
+  `SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the same for `cbe_1200`,
+  `cbe_compact` and `cbe_compact_1200`, with the pending list empty and each `record` check holding r77's figures.
+- `.ci/run` with an empty `HOME` in a clone of `6d7133c` without tags (run r79) passed. The commits after it change
+  documents, records, the kept copy of ECO 1 and the stuck-at sample check, which CI does not run.
+
 `make frame` in the working tree, on the layouts that r77 rebuilt with the same checksums (run r78), rebuilt release
 1.0 from its commit and held the full-size layout to its frame: sign-off's frozen check passed 8 of 8, the SRAM
 places, special wiring and abstract are identical to release 1.0's, and the derivative's pins passed 8 of 8 against
 release 1.0's DEF. Its `make views` wrote and read back every view of the full-size layout, with no untimed register
-in any mode. `make compact-views` was not run. `make typical` and `make compact-typical` (r78) gave 15.84 and 17.35
+in any mode, and `make compact-views` (r81) did the same for the derivative. `make typical` and `make compact-typical` (r78) gave 15.84 and 17.35
 mW and 15.72 and 17.23 mW, each within its goal.
 
 ## Release 1.6
@@ -416,7 +425,7 @@ power was measured on its own layout (r36) by copying release 1.4's `signoff/cbe
 | 1.1 | `v1.1`, `f30ce9d` | release 1.0 with a metal-only ECO in 11 spare cells: `CTRL.SKIP_DIS`, `ID` 0x43424502 | `git checkout v1.1 && make signoff` (release 1.0, then ECO 1 on it, from `eco/` and `flow/eco1.tcl` at that tag) | [runs/eco1.rst](runs/eco1.rst) |
 | 1.2 | `v1.2`, `b273cc1` | a new layout in release 1.0's frame: release 1.1 folded in, `ID` 0x43424503, BIST over seven backgrounds (17,923 cycles) | `git checkout v1.2 && make signoff`: that tag's constraints, flow and `signoff/cbe.toml` build and judge the 1.125 GHz layout of r24 (r27 rebuilt its DEF, sha256 `1a7d1df61de6757a...`, with `make layout`); the tag holds no 1.2 GHz configuration | [runs/release12.rst](runs/release12.rst) |
 | 1.3 | `v1.3`, `8056a6b` | release 1.2's design with the 1.2 GHz speed grade: one layout at 833.3 ps, signed off at 1.125 GHz (`cbe`) and 1.2 GHz (`cbe_1200`) in release 1.0's frame | `git checkout v1.3 && make signoff` (both grades side by side; r35 rebuilt DEF sha256 `1a80b0d2d85700fe...`) | [runs/release13.rst](runs/release13.rst) |
-| 1.7 | `v1.7` | release 1.6 with in_qp above 51 an `ERR_KIND` error and the resolver's deferred-slot assertion mended; both layouts placed and routed again, the input ports' buffers held through global routing | `git checkout v1.7 && make signoff` (four configurations), then `make frame`, `make typical`, `make compact-typical` | [runs/release17.rst](runs/release17.rst) |
+| 1.7 | `v1.7`, `34726fc` | release 1.6 with in_qp above 51 an `ERR_KIND` error and the resolver's deferred-slot assertion mended; both layouts placed and routed again, the input ports' buffers held through global routing | `git checkout v1.7 && make signoff` (four configurations), then `make frame`, `make typical`, `make compact-typical` | [runs/release17.rst](runs/release17.rst) |
 | 1.6 | `v1.6`, `6e5e99a` | both layouts placed and routed again with the flow's narrowed reset false path; mode `capture` signed off at both grades; chain file and STIL per layout; scan test and stuck-at coverage | `git checkout v1.6 && make signoff` (four configurations), then `make frame`, `make compact-views`, `make typical`, `make compact-typical`; `make scan-capture-fails`, `make stuck-at-target` and `make stuck-at-sample` by hand | [runs/release16.rst](runs/release16.rst) |
 | 1.5 | `v1.5`, `d056da0` | release 1.4's layout, and a compact derivative of the same RTL in a 4:1 outline of 289.44 x 72.36 um (79.8% of release 1.0's area) with release 1.0's pin edges, order and layers | `git checkout v1.5 && make signoff` (both layouts, four configurations), then `make typical`, `make compact-typical` and `make compact-views` | [runs/release15.rst](runs/release15.rst) |
 | 1.4 | `v1.4`, `d375139` | release 1.3's function, ports and grades with less power: clock gates on the free-running registers, SRAM gates on the taps, a scan-in hold pass, a BIST pass kept to its own paths; the virus run 15% and the typical run 30% below release 1.3 | `git checkout v1.4 && make signoff` (r51 rebuilt DEF sha256 `f594b82f391643ee...` without tags in the checkout), then `make typical` for the typical run | [runs/release14.rst](runs/release14.rst) |
@@ -503,11 +512,13 @@ Open and known weaknesses:
 - The scan enable's tree is held constant in every timed mode and is not timed; the protocol gives it a dead cycle
   of 10 ns to settle. The power and drop of capture with random loaded states were not analysed.
 - Release 1.7's layouts had only sign-off's own DRC draw (60 and 47 windows, passing); the window draws below are
-  release 1.6's layouts'. `make stuck-at-sample` and `make scan-capture-fails` were not run on release 1.7's
-  netlists.
+  release 1.6's layouts'. `make stuck-at-sample` (20 faults, all agreeing) and `make scan-capture-fails` (42
+  of 64 patterns failing as they should) ran on release 1.7's full-size netlist only (r81).
 - The block bench of release 1.7 holds both outputs ready, sends without gaps, resets once and reads three internal
   names of the resolver; its random runs hold no `ERR_CAND`, `ERR_LAST`, `ERR_SIZE` or all-disqualified macroblock.
-  The four-state simulator reports a failed assertion and runs on, so only its exit status fails the run.
+  The four-state simulator reports a failed assertion and runs on, so only its exit status fails the run. The
+  locked top-level testbench never sends `in_qp` above 51 and its reference does not judge it, so sign-off's bench
+  does not exercise the mend.
 - The full-size layout's tree builder kept its leaf buffers in one SLVT family, which took the SLVT share to 7.1%
   (release 1.6: 4.0%), under the limit of 35%; the derivative's tree is RVT. The flow does not pin the family.
 - DRC windows of release 1.6's layouts (r71): all 157 of the derivative's row windows and 221 of the full-size
