@@ -105,8 +105,8 @@ does not depend on the period.
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `55c30bd` (run r77, 64 minutes) built both layouts,
 passed every project check on both, and gave
 `SIGNOFF PASS cbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, and the same for `cbe_1200`,
-`cbe_compact` and `cbe_compact_1200`. The commits after `55c30bd` add the unit benches, documents and records; no
-input of synthesis, of the layouts or of sign-off changed. The full-size layout's SLVT share rose to 7.1%, because
+`cbe_compact` and `cbe_compact_1200`. The commits after `55c30bd` add the unit benches, documents, records, the kept copy
+of ECO 1 and a fix of the stuck-at sample check; no input of synthesis, of the layouts or of sign-off changed. The full-size layout's SLVT share rose to 7.1%, because
 the tree builder kept its 533 leaf buffers in one SLVT family (the derivative's are RVT); the trace by step is in the
 record. Release 1.6's layouts and figures stay in its record and in its tag's `runs/signoff.csv`.
 
@@ -123,8 +123,8 @@ The release runs:
 1.0 from its commit and held the full-size layout to its frame: sign-off's frozen check passed 8 of 8, the SRAM
 places, special wiring and abstract are identical to release 1.0's, and the derivative's pins passed 8 of 8 against
 release 1.0's DEF. Its `make views` wrote and read back every view of the full-size layout, with no untimed register
-in any mode, and `make compact-views` (r81) did the same for the derivative. `make typical` and `make compact-typical` (r78) gave 15.84 and 17.35
-mW and 15.72 and 17.23 mW, each within its goal.
+in any mode, and `make compact-views` (r81) did the same for the derivative. `make typical` and `make
+compact-typical` (r78) gave 15.84 and 17.35 mW and 15.72 and 17.23 mW, each within its goal.
 
 ## Release 1.6
 
