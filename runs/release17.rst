@@ -1,4 +1,4 @@
-release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r81)
+release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r82)
 ==========================================================================================================
 
 Release 1.7 mends two defects of release 1.6's RTL, seen at both lane counts and both grades, and lays both layouts
@@ -30,6 +30,8 @@ Runs
      - ``make signoff SIGNOFF_FLAGS=--release`` in a clone of the tag ``v1.7`` without tags
    * - r81
      - ``make scan-capture-fails``, ``make compact-views`` and ``make stuck-at-sample`` in r77's clone
+   * - r82
+     - ``.ci/run`` with an empty ``HOME`` in a clone of ``88db151`` without tags
 
 RTL mend
 --------
@@ -207,7 +209,8 @@ rebuilt both DEF files with r77's checksums, passed every project check on both 
 below, with the pending list empty and each ``record`` check holding r77's figures. ``.ci/run`` with an empty
 ``HOME`` in a clone of ``6d7133c`` without tags (r79) passed in 1,108 s, with 31 unit runs passing in each
 simulator, among them the block bench at four and three lanes. The commits after ``6d7133c`` change documents,
-records, the kept copy of ECO 1 and the stuck-at sample check, which CI does not run.
+records, the kept copy of ECO 1 and the stuck-at sample check, which CI does not run, and the same ``.ci/run`` in
+a clone of ``88db151`` (r82) passed in 1,278 s.
 
 ::
 

@@ -722,3 +722,12 @@ named in the last column gives the paths, cause and fix.
      - 0
      - as r77
      - ``release17``
+   * - r82, ``.ci/run`` with an empty ``HOME`` in a clone of ``88db151`` without tags
+     - passed in 1,278 s
+     - as r77
+     - 0
+     - as r77
+     - 0
+     - 0
+     - as r77
+     - ``release17``

@@ -116,8 +116,8 @@ The release runs:
   minutes) rebuilt both DEF files with r77's checksums, passed every project check and gave
   `SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the same for `cbe_1200`,
   `cbe_compact` and `cbe_compact_1200`, with the pending list empty and each `record` check holding r77's figures.
-- `.ci/run` with an empty `HOME` in a clone of `6d7133c` without tags (run r79) passed. The commits after it change
-  documents, records, the kept copy of ECO 1 and the stuck-at sample check, which CI does not run.
+- `.ci/run` with an empty `HOME` in a clone of `6d7133c` without tags (run r79) passed, and so did the same in a
+  clone of `88db151` (run r82). The commits after `88db151` change the README and the record only.
 
 `make frame` in the working tree, on the layouts that r77 rebuilt with the same checksums (run r78), rebuilt release
 1.0 from its commit and held the full-size layout to its frame: sign-off's frozen check passed 8 of 8, the SRAM
