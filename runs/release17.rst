@@ -1,4 +1,4 @@
-release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r82)
+release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r85)
 ==========================================================================================================
 
 Release 1.7 mends two defects of release 1.6's RTL, seen at both lane counts and both grades, and lays both layouts
@@ -32,6 +32,12 @@ Runs
      - ``make scan-capture-fails``, ``make compact-views`` and ``make stuck-at-sample`` in r77's clone
    * - r82
      - ``.ci/run`` with an empty ``HOME`` in a clone of ``88db151`` without tags
+   * - r83
+     - ``.ci/run`` with an empty ``HOME`` in a clone of ``2740f34`` without tags, at a deeper path
+   * - r84
+     - probes of the locked bench's null-handle stop (section CI run of 2740f34)
+   * - r85
+     - stuck-at coverage of r77's netlists with 1,800 s of test generation
 
 RTL mend
 --------
@@ -237,6 +243,41 @@ passing and none failing. ``make scan-capture-fails`` (r81) failed the scan test
 should: 42 of 64 patterns failed with two flops of chain 2 swapped (first line "MISMATCH pattern 0 chain 2 position
 200: serial 0, reference 1"), and the reset assertion fired on a reset pulse in the capture of pattern 5. ``make typical`` gave 15.838 and 17.345 mW and ``make
 compact-typical`` 15.724 and 17.228 mW, each under its goal of 15.90 and 17.42 mW.
+
+CI run of 2740f34
+-----------------
+
+The project's CI run of ``2740f34`` failed after 831 s in ``make function``. Sign-off's coverage build of the locked
+testbench for ``cbe`` stopped its ``resets`` run on a null handle; the coverage build for ``cbe_1200`` and the
+``bench`` group of both configurations passed::
+
+   ERROR coverage     1 of 2 items passed, 48 s
+           error run: run test=resets of cbe_tb does not pass: %Error: tb/cbe_tb_tests.svh:1656: Null pointer dereferenced
+
+Line 1656 of the locked bench ends the loop of its task ``wait_decided``, ``while (x == null || x.dec_edge < 0)``.
+The condition reads a member of the handle that it tests for null, so the run holds only where the simulator's
+translation keeps the short circuit of ``||``. Release 1.4's record saw the same stop in builds of three codings of
+a tag-stage gate, none of which was kept; with the release RTL it had not been seen.
+
+What was run here on the same commit:
+
+- r83: ``.ci/run`` with an empty ``HOME``, in a clone of ``2740f34`` without tags at a path three folders deeper than
+  r82's, passed in 1,047 s. Both coverage builds keep ``||`` at line 1656.
+- r84, twelve sign-off runs ``--only bench,coverage`` with six jobs each, four side by side (``cbe`` three times and
+  ``cbe_1200`` once a round, three rounds): every ``coverage`` group passed, and the twelve coverage binaries of the
+  bench are identical, byte for byte, to that of a run alone.
+- r84, the bench's translation with sign-off's coverage command line, repeated six times, under one, two, four and
+  eight CPUs and from five checkout paths: every translation keeps ``||`` at that line, and the C++ files of the
+  repeats and of the CPU counts are identical.
+- r84, the built binary's ``resets`` run 120 times, twelve at a time, and under eight sizes of environment with
+  ``HOME`` naming no folder: every run passed.
+- r84, a build of the same C++ with the address sanitizer and no optimization: all twelve runs of the bench passed
+  with no report.
+- r84, a copy of the bench with one print added in that loop (not committed): the handle is null on 51 steps of the
+  loop at each grade, so any translation without the short circuit stops the ``resets`` run at both grades.
+
+The cause was not found. In the CI run the two coverage builds of the same files differed in their outcome, and no
+build or run here did. The bench is locked, so its condition is not split here; the stop stays an open item.
 
 What failed or went unchecked
 -----------------------------

@@ -731,3 +731,21 @@ named in the last column gives the paths, cause and fix.
      - 0
      - as r77
      - ``release17``
+   * - r83, ``.ci/run`` with an empty ``HOME`` in a clone of ``2740f34`` without tags
+     - passed in 1,047 s
+     - as r77
+     - 0
+     - as r77
+     - 0
+     - 0
+     - as r77
+     - ``release17``
+   * - r84, probes of the locked bench's null-handle stop: twelve coverage runs side by side, translations, reruns
+     - every run passed; the translation keeps the short circuit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release17``

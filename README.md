@@ -116,8 +116,10 @@ The release runs:
   minutes) rebuilt both DEF files with r77's checksums, passed every project check and gave
   `SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the same for `cbe_1200`,
   `cbe_compact` and `cbe_compact_1200`, with the pending list empty and each `record` check holding r77's figures.
-- `.ci/run` with an empty `HOME` in a clone of `6d7133c` without tags (run r79) passed, and so did the same in a
-  clone of `88db151` (run r82). The commits after `88db151` change the README and the record only.
+- `.ci/run` with an empty `HOME` in a clone of `6d7133c` without tags (run r79) passed, and so did the same in
+  clones of `88db151` (run r82) and `2740f34` (run r83). The project's CI run of `2740f34` failed on the locked
+  bench's null handle (open items in section Status). The commits after `2740f34` change the README and the records
+  only.
 
 `make frame` in the working tree, on the layouts that r77 rebuilt with the same checksums (run r78), rebuilt release
 1.0 from its commit and held the full-size layout to its frame: sign-off's frozen check passed 8 of 8, the SRAM
@@ -583,9 +585,13 @@ Open and known weaknesses:
   pins then and must keep release 1.3's values; the nC resolver's seven tag stages (427 flops) stay on the
   free-running clock (plan, section Release 1.4).
 - No data-path saving was made (no SRAM write skipped for an all-zero word), so the SRAMs draw as in release 1.3.
-- In builds of some earlier codings of the nC resolver's tag gates, the locked bench's `resets` run stopped on a null
-  handle: the simulator translated a short-circuit test on a class handle in the bench as a bitwise one. It was not
-  seen with the release RTL, and the bench is locked, so it is listed here.
+- The locked bench's `resets` run can stop on a null handle: the loop of its task `wait_decided` tests a class handle
+  for null and reads a member of it in one condition, which holds only while the simulator's translation keeps the
+  short circuit of `||`. The stop was seen in builds of three earlier codings of the nC resolver's tag gates (release
+  1.4), and in the CI run of `2740f34`, where sign-off's coverage build for `cbe` stopped and the one for `cbe_1200`
+  passed. No build or run here showed it: a CI run of the same commit (r83), twelve coverage builds side by side,
+  repeated translations and 120 reruns (r84, record [runs/release17.rst](runs/release17.rst), section CI run of
+  2740f34). The cause was not found, and the bench is locked, so it is listed here.
 - The arrays gated by entry became packed arrays, so 2,490 register bits have new names in the netlists; the proof
   against release 1.3 pairs them by function.
 - `make lanes3` runs the bench at three lanes at the 1.125 GHz grade's clock only.
