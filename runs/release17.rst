@@ -1,4 +1,4 @@
-release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r85)
+release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r86)
 ==========================================================================================================
 
 Release 1.7 mends two defects of release 1.6's RTL, seen at both lane counts and both grades, and lays both layouts
@@ -38,6 +38,8 @@ Runs
      - probes of the locked bench's null-handle stop (section CI run of 2740f34)
    * - r85
      - stuck-at coverage of r77's netlists with 1,800 s of test generation
+   * - r86
+     - ``make stuck-at-sample`` and ``make scan-capture-fails`` on the derivative's netlist in r77's clone
 
 RTL mend
 --------
@@ -244,6 +246,85 @@ should: 42 of 64 patterns failed with two flops of chain 2 swapped (first line "
 200: serial 0, reference 1"), and the reset assertion fired on a reset pulse in the capture of pattern 5. ``make typical`` gave 15.838 and 17.345 mW and ``make
 compact-typical`` 15.724 and 17.228 mW, each under its goal of 15.90 and 17.42 mW.
 
+Stuck-at coverage with 1,800 s (r85)
+------------------------------------
+
+``scripts/stuck_at.py`` ran on r77's final netlists in r77's clone, as ``make stuck-at`` does but with
+``--atpg-seconds 1800 --atpg-jobs 4``, the settings of release 1.6's r69, both layouts side by side. ``make
+stuck-at-target``'s script then judged each summary against 98%.
+
+.. list-table:: Stuck-at faults by class, random patterns then 1,800 s of SAT-generated tests on four jobs (r85)
+   :header-rows: 1
+
+   * - Class
+     - Full-size layout
+     - Derivative
+   * - Faults on cell pins
+     - 349,596
+     - 349,814
+   * - Collapsed
+     - 263,933
+     - 263,192
+   * - Detected by a pattern
+     - 155,722
+     - 155,294
+   * - Detected by the chain test
+     - 59,498
+     - 59,455
+   * - Tied
+     - 1,234
+     - 1,234
+   * - Unused
+     - 1,454
+     - 1,428
+   * - Synchronizers
+     - 30
+     - 30
+   * - Behind the SRAMs
+     - 16,762
+     - 16,696
+   * - Blocked by the test controls
+     - 2,478
+     - 2,470
+   * - Proven untestable by the test generator
+     - 23,484
+     - 24,119
+   * - Not detected
+     - 3,271
+     - 2,466
+   * - Testable coverage (target 98%)
+     - 88.94%
+     - 88.98%
+   * - Testable coverage without the proven untestable faults
+     - 98.50%
+     - 98.86%
+   * - Coverage of every collapsed fault
+     - 81.54%
+     - 81.59%
+   * - Patterns
+     - 5,616
+     - 5,490
+
+::
+
+   FAIL stuck_at_target: testable coverage 88.94% against 98.0%, 3271 faults not detected and 23484 proven untestable by the test generator, both counted as testable
+   FAIL stuck_at_target: testable coverage 88.98% against 98.0%, 2466 faults not detected and 24119 proven untestable by the test generator, both counted as testable
+
+The figures are 0.16 and 0.13 points under release 1.6's r69 (89.10% and 89.11%) and 1.77 and 2.28 points over
+r77's 600-s run. The target stays missed on the plan's definition, for the reason that release 1.6's record gives:
+the proven untestable faults count as testable. The full-size layout has 1,305 more faults left undetected than
+release 1.6's (the derivative 154 fewer); they were not sorted by cause.
+
+Derivative's sample and scan-test failure (r86)
+-----------------------------------------------
+
+``make stuck-at-sample`` and ``make scan-capture-fails`` ran on the derivative's netlist in r77's clone, with the
+derivative's flow settings and folders as ``make compact-checks`` passes them. All 20 sampled faults (10 detected,
+one tied, three behind the SRAMs, one proven untestable and five not detected) agree with the simulator
+(``PASS stuck_at_check``). The scan test failed as it should: 13 of 64 patterns failed in the four-state simulator
+with two flops of chain 2 swapped (first line "MISMATCH pattern 2 chain 2 position 200: serial 1, reference 0"), and
+the reset assertion fired on a reset pulse in the capture of pattern 5.
+
 CI run of 2740f34
 -----------------
 
@@ -283,8 +364,8 @@ What failed or went unchecked
 -----------------------------
 
 - r76's port check stop, described above, was the only failure.
-- The stuck-at coverage was not run with 1,800 s of test generation on the new netlists. ``make stuck-at-sample``
-  and ``make scan-capture-fails`` ran on the full-size netlist only. The sample check first failed before judging
+- The stuck-at target of 98% is missed on both layouts (r85). ``make stuck-at-sample`` and ``make
+  scan-capture-fails`` ran on the full-size netlist in r81 and on the derivative's in r86. The sample check first failed before judging
   any fault, because its simulations run in their own folders and took the Makefile's relative build path; with the
   paths made absolute (``scripts/stuck_at_check.py``) the 20 sampled faults (10 detected, 10 not detected or
   untestable) all agree with the simulator, and the good machine's 1,063,985 known bits equal the simulator's.

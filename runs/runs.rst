@@ -749,3 +749,21 @@ named in the last column gives the paths, cause and fix.
      - n/a
      - n/a
      - ``release17``
+   * - r85, stuck-at coverage of r77's netlists with 1,800 s of test generation on four jobs
+     - 88.94% and 88.98% of the testable faults, against 98%
+     - as r77
+     - 0
+     - as r77
+     - 0
+     - 0
+     - as r77
+     - ``release17``
+   * - r86, ``make stuck-at-sample`` and ``make scan-capture-fails`` on the derivative's netlist in r77's clone
+     - 20 sampled faults agree; 13 of 64 patterns fail with the swapped chain, and the reset pulse fails the test
+     - as r77
+     - 0
+     - as r77
+     - 0
+     - 0
+     - as r77
+     - ``release17``

@@ -96,7 +96,7 @@ Release 1.7 mends two defects of release 1.6's RTL and lays both layouts out aga
 | Static drop, VDD and VSS | 2.4% | 0.94%, 0.73% | 1.00%, 0.77% | 0.93%, 0.93% | 0.99%, 0.98% | r77, sign-off `ir` |
 | Utilization placed, final; SLVT share | 53%; 35% at most | 53.62%, 54.52%; 7.1%, traced by step | the same | 67.60%, 69.05%; 5.2%, traced by step | the same | r77 |
 | Scan test, 64 patterns, all eight chains | every unload equal to the parallel-loaded copy and the patterns' known bits | pass in the four-state simulator | pass in both simulators | pass in the four-state simulator | pass in both simulators | r77 (`make scan-capture`) |
-| Stuck-at coverage of testable faults | 98% (plan) | 87.17%, 3,978 patterns | the same patterns | 86.70%, 4,136 patterns | the same patterns | r77 (600 s of test generation) |
+| Stuck-at coverage of testable faults | 98% (plan) | 87.17%, 3,978 patterns; 88.94%, 5,616 patterns with 1,800 s | the same patterns | 86.70%, 4,136 patterns; 88.98%, 5,490 patterns with 1,800 s | the same patterns | r77 (600 s of test generation); r85 (1,800 s) |
 | DEF sha256 | | `bd8443866cbcbf7f...` | the same | `9f1888632aa96bdc...` | the same | r77 |
 
 In the scan test row the grades are as the Makefile runs them: Verilator at 1.2 GHz only, since its zero-delay run
@@ -495,11 +495,13 @@ Closed:
 
 Open and known weaknesses:
 
-- Stuck-at coverage misses the plan's 98% on its definition: 89.10% and 89.11% of the testable faults on release
-  1.6's two layouts (r69, 1,800 s of test generation), and 87.17% and 86.70% on release 1.7's with the 600 s of
-  `make signoff` (r77; the longer run was not repeated), since about 24,000 faults that the test generator proves untestable under the protocol count as
-  testable. Most lie on the load-enable multiplexers in front of gated registers, which only a closed gate uses.
-  Without them the figures are 99.10% and 98.80%. `make stuck-at-target` fails, and stays as a listed miss.
+- Stuck-at coverage misses the plan's 98% on its definition: 88.94% and 88.98% of the testable faults on release
+  1.7's two layouts with 1,800 s of test generation (r85; release 1.6's: 89.10% and 89.11%, r69), and 87.17% and
+  86.70% with the 600 s of `make signoff` (r77), since about 24,000 faults that the test generator proves untestable
+  under the protocol count as testable. Most lie on the load-enable multiplexers in front of gated registers, which
+  only a closed gate uses. Without them the figures are 98.50% and 98.86%. The full-size layout leaves 3,271 faults
+  not detected against release 1.6's 1,966, not sorted by cause. `make stuck-at-target` fails, and stays as a
+  listed miss.
 - What scan does not test: faults that need a reset pin low in capture (the protocol holds both high), the logic that
   only the SRAMs observe or that only their read data control (16,688 faults, left to BIST, whose own comparators
   are not fault-simulated), and the reset synchronizers. Transition faults of the at-speed capture were not graded.
@@ -514,8 +516,9 @@ Open and known weaknesses:
 - The scan enable's tree is held constant in every timed mode and is not timed; the protocol gives it a dead cycle
   of 10 ns to settle. The power and drop of capture with random loaded states were not analysed.
 - Release 1.7's layouts had only sign-off's own DRC draw (60 and 47 windows, passing); the window draws below are
-  release 1.6's layouts'. `make stuck-at-sample` (20 faults, all agreeing) and `make scan-capture-fails` (42
-  of 64 patterns failing as they should) ran on release 1.7's full-size netlist only (r81).
+  release 1.6's layouts'. `make stuck-at-sample` and `make scan-capture-fails` ran on both of release 1.7's
+  netlists (r81 and r86): 20 sampled faults agree on each, and 42 and 13 of 64 patterns fail with the swapped
+  chain, as they should. The samples are small.
 - The block bench of release 1.7 holds both outputs ready, sends without gaps, resets once and reads three internal
   names of the resolver; its random runs hold no `ERR_CAND`, `ERR_LAST`, `ERR_SIZE` or all-disqualified macroblock.
   The four-state simulator reports a failed assertion and runs on, so only its exit status fails the run. The
