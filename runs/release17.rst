@@ -1,4 +1,4 @@
-release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r86)
+release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r87)
 ==========================================================================================================
 
 Release 1.7 mends two defects of release 1.6's RTL, seen at both lane counts and both grades, and lays both layouts
@@ -40,6 +40,8 @@ Runs
      - stuck-at coverage of r77's netlists with 1,800 s of test generation
    * - r86
      - ``make stuck-at-sample`` and ``make scan-capture-fails`` on the derivative's netlist in r77's clone
+   * - r87
+     - sign-off's ``drc`` with further seeds on r77's layouts
 
 RTL mend
 --------
@@ -325,6 +327,40 @@ one tied, three behind the SRAMs, one proven untestable and five not detected) a
 with two flops of chain 2 swapped (first line "MISMATCH pattern 2 chain 2 position 200: serial 1, reference 0"), and
 the reset assertion fired on a reset pulse in the capture of pattern 5.
 
+DRC windows (r87)
+-----------------
+
+Sign-off's own draw ran the deck on 60 of the full-size layout's 297 windows and on 47 of the derivative's 232 in
+r77. In r87 the seeds that had covered release 1.6's layouts (release 1.6's record, section DRC windows) were run in
+full on r77's layouts, each as ``signoff run signoff/cbe.toml --only drc --seed N -j 2`` (or
+``signoff/cbe_compact.toml``) in r77's clone with its own ``--out``, seven side by side; each took 10 to 14 minutes.
+``scripts/drc_windows.py --def`` placed every run's windows on the grid (exit 0, each run's count held to its report).
+
+.. list-table:: DRC windows of release 1.7's layouts (r77 and r87)
+   :header-rows: 1
+
+   * - Layout
+     - Draws run in full, each passing ``drc`` 3 of 3
+     - Row windows drawn
+     - All windows drawn
+     - Markers in the 13 or 14 rules that stock blocks break
+   * - Full-size (``bd8443866cbcbf7f...``)
+     - default and seeds 372, 7, 11, 38, 119, 364, 51, 348, 365, 69, 9, 13, 123, 361 and 146
+     - 221 of 222
+     - 236 of 297
+     - 42,713 to 46,859
+   * - Derivative (``9f1888632aa96bdc...``)
+     - default and seeds 34, 6, 36, 52, 93, 101, 59, 78, 85, 7, 75, 4 and 97
+     - 153 of 157
+     - 168 of 232
+     - 37,198 to 41,380
+
+No run found a marker outside those rules. The full-size layout's window (32,2) is again the one row window left
+undrawn. On the derivative the same seeds drew other windows than on release 1.6's layout, and four row windows,
+(4,4), (4,6), (25,4) and (26,0), were drawn by none of the 14 draws. A probe of seed 1 on the derivative, meant to
+stop once its windows were cut, waited for the whole deck instead (20 minutes) and drew none of the four; no further
+seeds were probed.
+
 CI run of 2740f34
 -----------------
 
@@ -369,7 +405,8 @@ What failed or went unchecked
   any fault, because its simulations run in their own folders and took the Makefile's relative build path; with the
   paths made absolute (``scripts/stuck_at_check.py``) the 20 sampled faults (10 detected, 10 not detected or
   untestable) all agree with the simulator, and the good machine's 1,063,985 known bits equal the simulator's.
-- The DRC windows of the new layouts were not drawn beyond sign-off's own draw (60 and 47 windows).
+- DRC: the full-size layout's row window (32,2) and the derivative's (4,4), (4,6), (25,4) and (26,0) were drawn by
+  no full run (r87).
 - The block bench holds both outputs ready, sends without gaps and resets once, and reads three of the resolver's
   internal names to count the waiting blocks. Its random runs hold no ``ERR_CAND``, ``ERR_LAST``, ``ERR_SIZE`` or
   all-disqualified macroblock; only the uncommitted probe covered those.

@@ -767,3 +767,12 @@ named in the last column gives the paths, cause and fix.
      - 0
      - as r77
      - ``release17``
+   * - r87, sign-off's ``drc`` with 15 and 13 further seeds on r77's layouts
+     - every run passed; row windows drawn 221 of 222 and 153 of 157
+     - as r77
+     - 0
+     - as r77
+     - 0
+     - 0
+     - as r77
+     - ``release17``

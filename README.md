@@ -515,8 +515,9 @@ Open and known weaknesses:
   read back only by the project's own reader.
 - The scan enable's tree is held constant in every timed mode and is not timed; the protocol gives it a dead cycle
   of 10 ns to settle. The power and drop of capture with random loaded states were not analysed.
-- Release 1.7's layouts had only sign-off's own DRC draw (60 and 47 windows, passing); the window draws below are
-  release 1.6's layouts'. `make stuck-at-sample` and `make scan-capture-fails` ran on both of release 1.7's
+- DRC windows of release 1.7's layouts (r87): the default draw and 15 and 13 further seeds, each passing, drew 221
+  of the full-size layout's 222 row windows and 153 of the derivative's 157; (32,2) and the derivative's (4,4),
+  (4,6), (25,4) and (26,0) were drawn by none. `make stuck-at-sample` and `make scan-capture-fails` ran on both of release 1.7's
   netlists (r81 and r86): 20 sampled faults agree on each, and 42 and 13 of 64 patterns fail with the swapped
   chain, as they should. The samples are small.
 - The block bench of release 1.7 holds both outputs ready, sends without gaps, resets once and reads three internal
