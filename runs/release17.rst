@@ -1,4 +1,4 @@
-release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r87)
+release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r88)
 ==========================================================================================================
 
 Release 1.7 mends two defects of release 1.6's RTL, seen at both lane counts and both grades, and lays both layouts
@@ -42,6 +42,8 @@ Runs
      - ``make stuck-at-sample`` and ``make scan-capture-fails`` on the derivative's netlist in r77's clone
    * - r87
      - sign-off's ``drc`` with further seeds on r77's layouts
+   * - r88
+     - ``.ci/run`` with an empty ``HOME`` in a clone of ``9a19c80`` without tags: passed in 975 s
 
 RTL mend
 --------

@@ -776,3 +776,12 @@ named in the last column gives the paths, cause and fix.
      - 0
      - as r77
      - ``release17``
+   * - r88, ``.ci/run`` with an empty ``HOME`` in a clone of ``9a19c80`` without tags
+     - passed in 975 s
+     - as r77
+     - 0
+     - as r77
+     - 0
+     - 0
+     - as r77
+     - ``release17``

@@ -117,9 +117,9 @@ The release runs:
   `SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the same for `cbe_1200`,
   `cbe_compact` and `cbe_compact_1200`, with the pending list empty and each `record` check holding r77's figures.
 - `.ci/run` with an empty `HOME` in a clone of `6d7133c` without tags (run r79) passed, and so did the same in
-  clones of `88db151` (run r82) and `2740f34` (run r83). The project's CI run of `2740f34` failed on the locked
-  bench's null handle (open items in section Status). The commits after `2740f34` change the README and the records
-  only.
+  clones of `88db151` (run r82), `2740f34` (run r83) and `9a19c80` (run r88, 975 s). The project's CI run of
+  `2740f34` failed on the locked bench's null handle (open items in section Status). The commits after `9a19c80`
+  change the README and the records only.
 
 `make frame` in the working tree, on the layouts that r77 rebuilt with the same checksums (run r78), rebuilt release
 1.0 from its commit and held the full-size layout to its frame: sign-off's frozen check passed 8 of 8, the SRAM
