@@ -1,4 +1,4 @@
-release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r88)
+release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r90)
 ==========================================================================================================
 
 Release 1.7 mends two defects of release 1.6's RTL, seen at both lane counts and both grades, and lays both layouts
@@ -44,6 +44,11 @@ Runs
      - sign-off's ``drc`` with further seeds on r77's layouts
    * - r88
      - ``.ci/run`` with an empty ``HOME`` in a clone of ``9a19c80`` without tags: passed in 975 s
+   * - r89
+     - the lost short circuit in sign-off's coverage build found and reproduced (section CI run of a525f93)
+   * - r90
+     - ``.ci/run`` with an empty ``HOME`` in a clone of ``3bdf207`` without tags at ``/var/cache/cbe-ci89``: passed in
+       979 s, with ``cbe_1200``'s coverage OPEN under the pending row and the stand-in check passing
 
 RTL mend
 --------
@@ -398,10 +403,78 @@ What was run here on the same commit:
 The cause was not found. In the CI run the two coverage builds of the same files differed in their outcome, and no
 build or run here did. The bench is locked, so its condition is not split here; the stop stays an open item.
 
+CI run of a525f93: the lost short circuit found
+-----------------------------------------------
+
+The project's CI run of ``a525f93`` failed after 743 s in the same place: sign-off's coverage build for ``cbe``
+stopped its ``resets`` run at ``tb/cbe_tb_tests.svh:1656``, and the one for ``cbe_1200`` passed.
+
+r89 found the cause. Every earlier run here had its clone at a path with no ``../shared/lock`` beside it, so their
+``lock`` check was N/A; a clone at ``/var/cache/cbe-ci89``, where the locked limits lie beside it as in CI, was tried
+to make the lock check pass as CI's did. Its ``make function`` stopped the same way, for ``cbe_1200`` and not for
+``cbe``. The lock is not the cause, since the simulator's command line does not name it; the path is:
+
+- The C++ of that build differs from a passing build's only in the split of one long function and in one operator:
+  the loop's condition is ``(VlNull{} == x) | VL_GTS_IQQ(..., VL_NULL_CHECK(x, ..., 1656)->dec_edge)``, with a
+  bitwise ``|`` where passing builds have ``||`` (73 against 74 ``||`` in the file, and no other change). The member
+  is read on every step, and the handle is null on 51 of them.
+- The translation repeats exactly: sign-off's build and two more runs of its command line into the same folder all
+  gave the ``|``, and a translation with the host's address-space randomization off gave the same C++ as one with
+  it on.
+- The lengths of the paths on the simulator's command line decide. With every source path fixed, 51 build folders
+  whose paths were 30 to 130 characters long gave the ``|`` at 56 to 74, 92 to 102 and 116 to 118 characters and
+  ``||`` at the others; sign-off's folder for ``cbe_1200`` in this clone is 70 characters. Sign-off also writes one
+  source, a model file, into the run's folder, so with its own paths the bands move: the ``cbe`` folder of the same
+  clone (65 characters) kept ``||``, as did r88's (68 and 73), and two runs of ``signoff run signoff/cbe_1200.toml
+  --only coverage`` in this clone with ``--out build/x1`` and ``build/x2`` passed.
+- Not the cause: the C++ compiler (the passing C++ built with g++ 14 passes), the host (the passing binary runs
+  clean under valgrind, and under four ``MALLOC_PERTURB_`` values), the lock, and the number of CPUs (``make
+  function`` pinned to four and to two CPUs passed at another path).
+
+The simulator's optimizer has a rule that turns a logical OR of two one-bit operands that are free of side effects
+into a bitwise one, and the simulator's project has an open report that a member select counts as free of side
+effects although its C++ carries a null check. That fits the ``|``; why the folder's length decides whether the
+rule meets the condition was not found. The same translation also meets line 795
+(``x != null && x.words[3] ...``), which sign-off's builds keep as ``&&``.
+
+The bench is locked and sign-off's command line is its own, so the project cannot keep the short circuit. The
+check stays open where the fault shows, as sign-off's rules ask for a fault of the tool:
+
+- ``signoff/pending`` holds ``cbe*:coverage:run`` with a reason that starts with ``tool:``. Where coverage passes,
+  sign-off notes that nothing fails under the row; where the run stops, the check is OPEN and a ``--only`` run ends
+  PARTIAL, which ``make function`` accepts.
+- ``scripts/coverage_tool_fault.py`` stands in, and ``make function`` runs it after sign-off. It passes a measured
+  coverage, or a coverage check whose only failing items are runs that stopped on a null handle at a bench line
+  ``h == null || h.m`` (or ``h != null && h.m``) whose C++ in that build joins the two tests with ``|`` (or ``&``),
+  with the same runs passed in the run's bench group. It fails on a missing report, a missing coverage check, any
+  other failing item or message, a line of another form, C++ that keeps the short circuit or can't be found, and a
+  run that the bench group did not pass. ``tests/test_coverage_tool_fault.py`` (``make check-tests``) feeds it two
+  good and eleven bad made-up outputs, and it failed the first real input it met: a coverage-only probe run whose
+  report had no bench group.
+- r89's ``make function`` in ``/var/cache/cbe-ci89`` with the row and the check: ``cbe`` PASS with coverage measured,
+  ``cbe_1200`` PARTIAL with coverage OPEN, and the check printed::
+
+     PASS coverage_tool_fault cbe: sign-off measured coverage, and nothing stands in
+     OPEN coverage_tool_fault cbe_1200: the simulator joined a null test and a member read bitwise in the coverage
+     build, so test=resets at tb/cbe_tb_tests.svh:1656 stopped on a null handle; the bench group passed the same
+     runs; coverage figures were not measured in this run
+
+r90, ``.ci/run`` in the clone where the fault shows
+---------------------------------------------------
+
+``.ci/run`` with an empty ``HOME`` in a clone of ``3bdf207`` without tags, at ``/var/cache/cbe-ci89`` beside the
+locked limits, passed in 979 s. Its ``make function`` gave ``cbe`` PASS in every group, and ``cbe_1200`` PARTIAL with
+``OPEN coverage 1 of 2 items passed`` on the ``resets`` stop at line 1656, and the stand-in check printed ``PASS``
+for ``cbe`` and ``OPEN`` for ``cbe_1200``, as in r89.
+
 What failed or went unchecked
 -----------------------------
 
 - r76's port check stop, described above, was the only failure.
+- Sign-off's coverage for ``cbe`` in the project's CI runs of ``2740f34`` and ``a525f93``, and for ``cbe_1200`` in r89
+  and r90, was not measured: the simulator lost the bench's short circuit there (section CI run of a525f93). Its
+  figures come from r77 and r80, whose builds kept ``||``. Sign-off's bench and mutants groups build the same bench
+  at other paths and could meet the same fault; none has.
 - The stuck-at target of 98% is missed on both layouts (r85). ``make stuck-at-sample`` and ``make
   scan-capture-fails`` ran on the full-size netlist in r81 and on the derivative's in r86. The sample check first failed before judging
   any fault, because its simulations run in their own folders and took the Makefile's relative build path; with the

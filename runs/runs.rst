@@ -785,3 +785,22 @@ named in the last column gives the paths, cause and fix.
      - 0
      - as r77
      - ``release17``
+   * - r89, the lost short circuit of sign-off's coverage build: a clone at ``/var/cache/cbe-ci89``, translations
+       into 51 build folders of 30 to 130 characters, ``make function`` with the pending row and the stand-in check
+     - reproduced for ``cbe_1200``; the bitwise ``|`` at folder lengths 56 to 74, 92 to 102 and 116 to 118
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release17``
+   * - r90, ``.ci/run`` with an empty ``HOME`` in a clone of ``3bdf207`` without tags at ``/var/cache/cbe-ci89``
+     - passed in 979 s, ``cbe_1200``'s coverage OPEN and the stand-in check passing
+     - as r77
+     - 0
+     - as r77
+     - 0
+     - 0
+     - as r77
+     - ``release17``
