@@ -1,4 +1,4 @@
-release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r90)
+release17: release 1.7, ERR_KIND on in_qp above 51 and the resolver's deferred-slot assertion (r76 to r91)
 ==========================================================================================================
 
 Release 1.7 mends two defects of release 1.6's RTL, seen at both lane counts and both grades, and lays both layouts
@@ -49,6 +49,9 @@ Runs
    * - r90
      - ``.ci/run`` with an empty ``HOME`` in a clone of ``3bdf207`` without tags at ``/var/cache/cbe-ci89``: passed in
        979 s, with ``cbe_1200``'s coverage OPEN under the pending row and the stand-in check passing
+   * - r91
+     - ``signoff run signoff/cbe.toml --release`` on r80's layouts with the pending row committed in r80's clone:
+       SIGNOFF PASS, 30 passed
 
 RTL mend
 --------
@@ -466,6 +469,15 @@ r90, ``.ci/run`` in the clone where the fault shows
 locked limits, passed in 979 s. Its ``make function`` gave ``cbe`` PASS in every group, and ``cbe_1200`` PARTIAL with
 ``OPEN coverage 1 of 2 items passed`` on the ``resets`` stop at line 1656, and the stand-in check printed ``PASS``
 for ``cbe`` and ``OPEN`` for ``cbe_1200``, as in r89.
+
+r91, the release bars with the pending row
+------------------------------------------
+
+A pending row must not stop a release where nothing fails under it. In r80's clone (the tag ``v1.7``, at a path
+where the coverage build keeps ``||``) the row was committed on a scratch branch, and ``signoff run
+signoff/cbe.toml --release -j 4`` on r80's layouts gave ``SIGNOFF PASS cbe: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels`` in 26 minutes, with the note ``nothing fails under the pending row cbe*:coverage:run``.
+The other three configurations were not run with the row.
 
 What failed or went unchecked
 -----------------------------

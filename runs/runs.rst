@@ -804,3 +804,12 @@ named in the last column gives the paths, cause and fix.
      - 0
      - as r77
      - ``release17``
+   * - r91, ``signoff run signoff/cbe.toml --release`` on r80's layouts with the pending row
+     - SIGNOFF PASS, 30 passed, with a note that nothing fails under the row
+     - as r77
+     - 0
+     - as r77
+     - 0
+     - 0
+     - as r77
+     - ``release17``

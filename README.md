@@ -610,7 +610,9 @@ Open and known weaknesses:
   of that form, whose C++ joins the two tests bitwise, and whose same runs passed in the bench group; anything else
   fails (`make check-tests` shows it fail on eleven bad inputs). Where the fault shows, that configuration's
   coverage figures are not measured, and `make signoff` ends without SIGNOFF PASS for it; the figures above come
-  from runs whose builds kept `||`. Sign-off's bench and mutants groups build the same bench at other paths and
+  from runs whose builds kept `||`. Where nothing fails under the row, sign-off notes it and still passes: the
+  release bars gave SIGNOFF PASS for `cbe` on r80's layouts with the row (r91; the other three configurations were
+  not run with it). Sign-off's bench and mutants groups build the same bench at other paths and
   could meet the same fault; none has in any run here or in CI.
 - The arrays gated by entry became packed arrays, so 2,490 register bits have new names in the netlists; the proof
   against release 1.3 pairs them by function.
