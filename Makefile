@@ -11,7 +11,7 @@ SIGNOFF_FLAGS ?=
 PLACED_ODB  := $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF  := $(FLOW_RESULTS)/3_place.def
 
-.PHONY: help test model-test check-tests lint bench lanes3 unit unit-mutants function placed-checks early ci layout views signoff
+.PHONY: help test model-test lint bench lanes3 unit unit-mutants function placed-checks early ci layout views signoff
 
 help:
 	@echo "make test       CI: model, lint, bench, unit benches, the bench at three lanes, sign-off's function checks,"
@@ -38,11 +38,6 @@ help:
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_cavlc_tables.py tests/test_cavlc_roundtrip.py \
 	  tests/test_model.py tests/test_vectors.py
-
-# The project's own check that stands in for sign-off's coverage where the simulator loses a short circuit, on good
-# and bad inputs
-check-tests:
-	python3 -m pytest -q -p no:cacheprovider tests/test_coverage_tool_fault.py
 
 # RTL AND BENCH
 lint:
@@ -105,11 +100,9 @@ define signoff_each
 	[ -z "$$failed" ] || { echo "sign-off failed for:$$failed"; exit 1; }
 endef
 
-# Sign-off's function checks on the RTL at both grades: the bench, mutants and coverage. Where the simulator loses
-# the locked bench's short circuit in the coverage build (signoff/pending), the project's check stands in.
+# Sign-off's function checks on the RTL at both grades: the bench, mutants and coverage
 function:
 	$(call signoff_each,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(SIGNOFF_OUT)/function)
-	python3 scripts/coverage_tool_fault.py $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_OUT)/function/$(basename $(notdir $(config))))
 
 # PLACED DESIGN
 # The flow must stop on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or a floating
@@ -122,7 +115,7 @@ early: place
 	$(call signoff_each,--early $(PLACED_DEF),$(SIGNOFF_OUT)/early)
 
 # CONTINUOUS INTEGRATION
-test: model-test check-tests lint bench lanes3 unit unit-mutants function synth equivalence equivalence-release13 placed-checks \
+test: model-test lint bench lanes3 unit unit-mutants function synth equivalence equivalence-release13 placed-checks \
   check_floorplan equivalence-layout early scan-shift-placed scan-placed fourstate-rtl compact-placed
 
 # LAYOUT

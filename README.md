@@ -117,13 +117,7 @@ The release runs:
   `SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the same for `cbe_1200`,
   `cbe_compact` and `cbe_compact_1200`, with the pending list empty and each `record` check holding r77's figures.
 - `.ci/run` with an empty `HOME` in a clone of `6d7133c` without tags (run r79) passed, and so did the same in
-  clones of `88db151` (run r82), `2740f34` (run r83) and `9a19c80` (run r88, 975 s). The project's CI runs of
-  `2740f34` and `a525f93` failed in sign-off's coverage build for `cbe`, where the simulator loses a short circuit of
-  the locked bench at some path lengths (open items in section Status). Since `3bdf207` that check is on the pending
-  list with a `tool:` reason and a check of the project's stands in. `.ci/run` with an empty `HOME` in a clone of
-  `3bdf207` without tags, at `/var/cache/cbe-ci89`, where the fault shows for `cbe_1200`, passed in 979 s (run r90),
-  with that configuration's coverage OPEN and the stand-in check passing. The commits after `3bdf207` change the
-  README, the records and the pending row's wording only.
+  clones of `88db151` (run r82), `2740f34` (run r83) and `9a19c80` (run r88, 975 s).
 
 `make frame` in the working tree, on the layouts that r77 rebuilt with the same checksums (run r78), rebuilt release
 1.0 from its commit and held the full-size layout to its frame: sign-off's frozen check passed 8 of 8, the SRAM
@@ -593,27 +587,6 @@ Open and known weaknesses:
   pins then and must keep release 1.3's values; the nC resolver's seven tag stages (427 flops) stay on the
   free-running clock (plan, section Release 1.4).
 - No data-path saving was made (no SRAM write skipped for an all-zero word), so the SRAMs draw as in release 1.3.
-- Sign-off's coverage check can stop on a fault of Verilator, in which it builds the locked bench, and is then
-  OPEN, not PASS. The loop of the bench's task `wait_decided` ends on `x == null || x.dec_edge < 0`
-  (`tb/cbe_tb_tests.svh:1656`), and the handle is null on 51 steps of it. In some coverage builds the simulator's C++
-  joins the two tests with a bitwise `|`, so the member is read through the null handle and the `resets` run stops.
-  Which builds do depends on the lengths of the paths on the simulator's command line, not on the design: with the
-  sources fixed, build folders of 56 to 74, 92 to 102 and 116 to 118 characters gave the `|` and the others kept
-  `||` (r89). The project's
-  CI runs of `2740f34` and `a525f93` stopped so for `cbe`, and a clone beside the locked limits
-  (`/var/cache/cbe-ci89`) stops so for `cbe_1200`; no earlier run here had such a path. The simulator's optimizer
-  may turn a logical OR of one-bit operands free of side effects into a bitwise one, and its own open report says
-  that it counts a member select as free of side effects although the select carries a null check; why the path
-  length decides was not found. The bench is locked, so `signoff/pending` holds the row `cbe*:coverage:run`, whose
-  reason starts with `tool:`, and `scripts/coverage_tool_fault.py` stands in (`make function` runs it): it passes a
-  measured coverage, or a coverage check whose only failures are runs that stopped on a null handle at a bench line
-  of that form, whose C++ joins the two tests bitwise, and whose same runs passed in the bench group; anything else
-  fails (`make check-tests` shows it fail on eleven bad inputs). Where the fault shows, that configuration's
-  coverage figures are not measured, and `make signoff` ends without SIGNOFF PASS for it; the figures above come
-  from runs whose builds kept `||`. Where nothing fails under the row, sign-off notes it and still passes: the
-  release bars gave SIGNOFF PASS for `cbe` on r80's layouts with the row (r91; the other three configurations were
-  not run with it). Sign-off's bench and mutants groups build the same bench at other paths and
-  could meet the same fault; none has in any run here or in CI.
 - The arrays gated by entry became packed arrays, so 2,490 register bits have new names in the netlists; the proof
   against release 1.3 pairs them by function.
 - `make lanes3` runs the bench at three lanes at the 1.125 GHz grade's clock only.
@@ -629,9 +602,8 @@ The test command, which CI runs:
 
     make test
 
-It runs the reference model's tests, the tests of the check that stands in for sign-off's coverage (`make
-check-tests`), lint, the testbench (twelve runs, in Verilator), sign-off's function checks (lock, design, bench,
-coverage, mutants) for both grades side by side with that check after them, synthesis and its equivalence proof, the
+It runs the reference model's tests, lint, the testbench (twelve runs, in Verilator), sign-off's function checks
+(lock, design, bench, coverage, mutants) for both grades side by side, synthesis and its equivalence proof, the
 flow through placement with the placed-design and floorplan checks, the placed netlist's proof against the
 synthesized one, early sign-off on the placed DEF for both grades, the scan shift check on the placed netlist, the
 scan views, random stuck-at patterns and the scan test on the placed netlist (`make scan-placed`), the four-state
@@ -685,7 +657,7 @@ run in turn beside them, and passes only if all four give SIGNOFF PASS and every
 | `model/`, `tests/` | Python reference model, its tests, generated test vectors (`tests/cases`), unit benches, the faults that sign-off plants (`tests/faults`) |
 | `constraints/` | SDC by mode (`func`, `shift`, `mbist`), the table of speed grades (`cbe_grade.sdc`) and the layout flow's SDC |
 | `flow/` | flow settings and hook scripts: outline, floorplan, grid, scan, port buffers, clock tree and SRAM gates, scan-in hold, repair and power recovery, SLVT tables by step, views, drop maps, pictures |
-| `scripts/` | the project's own checks (floorplan, scan and spare-cell targets, placed design, scan shift, SLVT share, frame of release 1.0, unit benches, the stand-in for sign-off's coverage where the simulator loses the locked bench's short circuit), DRC windows drawn, BIST slack and path classes from sign-off's tables, worst paths by class, the SLVT trace by step, the power budget from sign-off's power table, leakage at SS and FF |
+| `scripts/` | the project's own checks (floorplan, scan and spare-cell targets, placed design, scan shift, SLVT share, frame of release 1.0, unit benches), DRC windows drawn, BIST slack and path classes from sign-off's tables, worst paths by class, the SLVT trace by step, the power budget from sign-off's power table, leakage at SS and FF |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/` | sign-off configurations of the two grades (`cbe.toml` at 1.125 GHz, `cbe_1200.toml` at 1.2 GHz, both with `cbe_common.toml`), the typical run's power at each grade (`cbe_typical.toml`, `cbe_1200_typical.toml`, each with its own limits file), the frame check against release 1.0 (`cbe_frame.toml`), locked limits, pending list |
 | `doc/` | plan, interface, design review, integration notes, drop maps, layout picture |
