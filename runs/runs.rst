@@ -813,3 +813,48 @@ named in the last column gives the paths, cause and fix.
      - 0
      - as r77
      - ``release17``
+   * - r92, ``make function`` in ``/var/cache/cbe-ci89`` with the old bench, then with ``dd7eb12``'s at the same path; a probe translating both into build folders of 30 to 130 characters
+     - old bench: ``cbe_1200`` coverage OPEN on the null handle, ``|`` in 31 of 101 folders; new bench: five groups pass at both grades, the handle tested alone in all 101
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench-handle``
+   * - r93, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of ``dd7eb12``
+     - stuck-at and scan test stopped on the SAT solver's missing headers; run stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench-handle``
+   * - r94, ``.ci/run`` with an empty ``HOME`` in a clone of ``dd7eb12`` without tags
+     - passed in 1,390 s
+     - as r77
+     - 0
+     - as r77
+     - 0
+     - 0
+     - as r77
+     - ``bench-handle``
+   * - r95, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of ``dd7eb12`` without tags
+     - SIGNOFF PASS for all four configurations, 30 passed each, every project check passing; release 1.7's DEF checksums
+     - +78.5, +23.0 (full-size); +74.4, +18.9 (derivative)
+     - 0
+     - +8.5, +7.4
+     - 0
+     - 0
+     - 54.52%, 69.05% (r77's, same DEF)
+     - ``bench-handle``
+   * - r96, ``make typical`` and ``make compact-typical`` in r95's clone
+     - 15.838, 17.345, 15.724 and 17.228 mW, each within its goal
+     - as r95
+     - 0
+     - as r95
+     - 0
+     - 0
+     - as r95
+     - ``bench-handle``

@@ -88,43 +88,51 @@ Release 1.7 mends two defects of release 1.6's RTL and lays both layouts out aga
 
 | Target | Limit or goal | Full-size, 1.125 GHz | Full-size, 1.2 GHz | Derivative, 1.125 GHz | Derivative, 1.2 GHz | Run |
 |---|---|---|---|---|---|---|
-| Verdict, modes `func`, `shift`, `mbist`, `capture` | SIGNOFF PASS with every project check | PASS | PASS | PASS | PASS | r77 |
-| Setup at SS, TT, FF (`func` and `capture`) | grade's period, 27 ps uncertainty, 5% OCV | +78.5, +210.1, +269.4 ps | +23.0, +154.6, +213.9 ps | +74.4, +197.9, +258.4 ps | +18.9, +142.4, +202.9 ps | r77, sign-off `slack` |
-| Hold at SS, TT, FF | 8 ps uncertainty | +24.2, +17.0, +8.5 ps | the same | +22.4, +15.1, +7.4 ps | the same | r77 |
-| Virus power | derivative at most 35.87 and 37.99 mW | 35.75 mW | 37.86 mW | 35.60 mW | 37.70 mW | r77, sign-off `power`, `goals` |
-| Typical power (`test=stalls`) | at most 15.90 and 17.42 mW | 15.84 mW | 17.35 mW | 15.72 mW | 17.23 mW | r78, `make typical`, `make compact-typical` |
-| Static drop, VDD and VSS | 2.4% | 0.94%, 0.73% | 1.00%, 0.77% | 0.93%, 0.93% | 0.99%, 0.98% | r77, sign-off `ir` |
-| Utilization placed, final; SLVT share | 53%; 35% at most | 53.62%, 54.52%; 7.1%, traced by step | the same | 67.60%, 69.05%; 5.2%, traced by step | the same | r77 |
-| Scan test, 64 patterns, all eight chains | every unload equal to the parallel-loaded copy and the patterns' known bits | pass in the four-state simulator | pass in both simulators | pass in the four-state simulator | pass in both simulators | r77 (`make scan-capture`) |
-| Stuck-at coverage of testable faults | 98% (plan) | 87.17%, 3,978 patterns; 88.94%, 5,616 patterns with 1,800 s | the same patterns | 86.70%, 4,136 patterns; 88.98%, 5,490 patterns with 1,800 s | the same patterns | r77 (600 s of test generation); r85 (1,800 s) |
-| DEF sha256 | | `bd8443866cbcbf7f...` | the same | `9f1888632aa96bdc...` | the same | r77 |
+| Verdict, modes `func`, `shift`, `mbist`, `capture` | SIGNOFF PASS with every project check | PASS | PASS | PASS | PASS | r95 |
+| Setup at SS, TT, FF (`func` and `capture`) | grade's period, 27 ps uncertainty, 5% OCV | +78.5, +210.1, +269.4 ps | +23.0, +154.6, +213.9 ps | +74.4, +197.9, +258.4 ps | +18.9, +142.4, +202.9 ps | r95, sign-off `slack` |
+| Hold at SS, TT, FF | 8 ps uncertainty | +24.2, +17.0, +8.5 ps | the same | +22.4, +15.1, +7.4 ps | the same | r95 |
+| Virus power | derivative at most 35.87 and 37.99 mW | 35.75 mW | 37.86 mW | 35.60 mW | 37.70 mW | r95, sign-off `power`, `goals` |
+| Typical power (`test=stalls`) | at most 15.90 and 17.42 mW | 15.84 mW | 17.35 mW | 15.72 mW | 17.23 mW | r96, `make typical`, `make compact-typical` |
+| Static drop, VDD and VSS | 2.4% | 0.94%, 0.73% | 1.00%, 0.77% | 0.93%, 0.93% | 0.99%, 0.98% | r95, sign-off `ir` |
+| Utilization placed, final; SLVT share | 53%; 35% at most | 53.62%, 54.52%; 7.1%, traced by step | the same | 67.60%, 69.05%; 5.2%, traced by step | the same | r95; the final figures r77's, on the same DEF |
+| Scan test, 64 patterns, all eight chains | every unload equal to the parallel-loaded copy and the patterns' known bits | pass in the four-state simulator | pass in both simulators | pass in the four-state simulator | pass in both simulators | r95 (`make scan-capture`) |
+| Stuck-at coverage of testable faults | 98% (plan) | 87.20%, 4,050 patterns; 88.94%, 5,616 patterns with 1,800 s | the same patterns | 86.70%, 4,112 patterns; 88.98%, 5,490 patterns with 1,800 s | the same patterns | r95 (600 s of test generation); r85 (1,800 s, on r77's netlists of the same layouts) |
+| DEF sha256 | | `bd8443866cbcbf7f...` | the same | `9f1888632aa96bdc...` | the same | r95, as r77 |
 
 In the scan test row the grades are as the Makefile runs them: Verilator at 1.2 GHz only, since its zero-delay run
 does not depend on the period.
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `55c30bd` (run r77, 64 minutes) built both layouts,
-passed every project check on both, and gave
-`SIGNOFF PASS cbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, and the same for `cbe_1200`,
-`cbe_compact` and `cbe_compact_1200`. The commits after `55c30bd` add the unit benches, documents, records, the kept copy
-of ECO 1 and a fix of the stuck-at sample check; no input of synthesis, of the layouts or of sign-off changed. The full-size layout's SLVT share rose to 7.1%, because
-the tree builder kept its 533 leaf buffers in one SLVT family (the derivative's are RVT); the trace by step is in the
-record. Release 1.6's layouts and figures stay in its record and in its tag's `runs/signoff.csv`.
+The table's figures come from `make signoff SIGNOFF_FLAGS=--release` in a clean clone of `dd7eb12` without tags,
+beside the locked limits (run r95, 69 minutes). It rebuilt both DEF files with release 1.7's checksums, passed every
+project check on both layouts and gave `SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt,
+levels`, and the same for `cbe_1200`, `cbe_compact` and `cbe_compact_1200`, with the pending list empty and each
+`record` check holding the figures of `runs/signoff.csv`, which r77 recorded from a clean checkout of `55c30bd`.
+Every sign-off figure in the table equals r77's; the stuck-at run's 600 s of test generation stop on time, so its pattern
+counts and coverage move a little from run to run. `dd7eb12` takes the locked testbench, which now tests each
+handle in a statement of its own before it reads a member; the commits after it change the README and the records
+only. The full-size layout's SLVT share is 7.1%, because the tree builder kept its 533 leaf buffers in one SLVT
+family (the derivative's are RVT); the trace by step is in release 1.7's record. Release 1.6's layouts and figures
+stay in its record and in its tag's `runs/signoff.csv`.
 
-The release runs:
+The other runs of this design:
 
+- `make function` in the clone where sign-off's coverage build had lost the old bench's short circuit for
+  `cbe_1200` (run r92): with the old bench it stopped there again, and with `dd7eb12`'s bench, in a new build folder
+  at the same path, lock, design, bench, coverage and mutants passed at both grades. A probe translated both benches
+  into build folders of 30 to 130 characters: the old one lost the short circuit in 31 of 101, the new one tested
+  the handle alone in all (record [runs/bench-handle.rst](runs/bench-handle.rst)).
+- `.ci/run` with an empty `HOME` in a clone of `dd7eb12` without tags (run r94) passed in 1,390 s, beside other runs.
 - `make signoff SIGNOFF_FLAGS=--release` in a clone of the tag `v1.7` (`34726fc`) with no tags (run r80, 67
-  minutes) rebuilt both DEF files with r77's checksums, passed every project check and gave
-  `SIGNOFF PASS cbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the same for `cbe_1200`,
-  `cbe_compact` and `cbe_compact_1200`, with the pending list empty and each `record` check holding r77's figures.
-- `.ci/run` with an empty `HOME` in a clone of `6d7133c` without tags (run r79) passed, and so did the same in
-  clones of `88db151` (run r82), `2740f34` (run r83) and `9a19c80` (run r88, 975 s).
+  minutes) gave the same four verdicts on the same DEF files with the bench of that tag, before the locked bench
+  changed.
 
-`make frame` in the working tree, on the layouts that r77 rebuilt with the same checksums (run r78), rebuilt release
+`make frame` in the working tree, on the layouts that r77 and r95 rebuilt with the same checksums (run r78), rebuilt release
 1.0 from its commit and held the full-size layout to its frame: sign-off's frozen check passed 8 of 8, the SRAM
 places, special wiring and abstract are identical to release 1.0's, and the derivative's pins passed 8 of 8 against
 release 1.0's DEF. Its `make views` wrote and read back every view of the full-size layout, with no untimed register
 in any mode, and `make compact-views` (r81) did the same for the derivative. `make typical` and `make
-compact-typical` (r78) gave 15.84 and 17.35 mW and 15.72 and 17.23 mW, each within its goal.
+compact-typical` in r95's clone (run r96) gave 15.84 and 17.35 mW and 15.72 and 17.23 mW, each within its goal, as
+in r78.
 
 ## Release 1.6
 
@@ -414,7 +422,7 @@ setup and +14.8 ps hold, 6.3% SLVT and a drop of 1.05% on VDD at 43.1 mW; `--rel
 
 Each release is a tag, and `make signoff` in a clean checkout of the tag, or of the commit that it names, rebuilds and signs off its layout, as run
 r20 did for `v1.1` (both of its layouts with release 1.1's checksums), run r22 did for the layout of `v1.0` (r17's
-checksum), r26 for `v1.2`, r35 for `v1.3` and r51 for `v1.4`; `make views` there writes that release's views. Release 1.4's
+checksum), r26 for `v1.2`, r35 for `v1.3` and r51 for `v1.4`; `make views` there writes that release's views. A tag's `lock` check now fails, since the locked testbench changed after release 1.7 (section Status). Release 1.4's
 layout is also rebuilt, with the same DEF, by `make signoff` at `v1.5`. Release 1.3's typical
 power was measured on its own layout (r36) by copying release 1.4's `signoff/cbe_typical*.toml` and
 `signoff/cbe_1200_typical*.toml` into a built checkout of `v1.3` and running each with `--only power`:
@@ -438,8 +446,11 @@ Closed:
   the resolver's `defer_has_slot` assertion qualified by the candidate's disqualification; a unit bench of the whole
   block and an input-bench case that fail on release 1.6's RTL and pass; both layouts laid out again with the input
   ports' buffers held through global routing, signed off at both grades in every mode with every project check
-  passing (r77); typical power within its goals on both (r78)
-  ([runs/release17.rst](runs/release17.rst)).
+  passing (r77, and again with the current locked testbench in r95); typical power within its goals on both (r78,
+  r96) ([runs/release17.rst](runs/release17.rst)).
+- The locked top-level testbench tests each handle in a statement of its own before it reads a member, so no build
+  of it reads a member through a null handle; sign-off's coverage is measured in the clone where the old bench had
+  stopped, and `signoff/pending` is empty (r92, r95; [runs/bench-handle.rst](runs/bench-handle.rst)).
 - Release 1.6: mode `capture` at each grade's period signed off on both layouts at both grades with every project
   check passing (r67); the chains and the test protocol as views read back against the netlist; the scan test of
   each final netlist in both simulators, seen to fail on a swapped chain and a reset pulse; stuck-at coverage by
@@ -488,14 +499,17 @@ Closed:
   passed (r47).
 - Releases 1.0, 1.1, 1.2 and 1.3 rebuild from their tags, and 1.4 from its tag in a checkout without tags (r51), as
   from the commit where its tag first stood (r48).
+  Each tag holds the locked testbench of its day. Since `dd7eb12` the locked copy of `tb/cbe_tb_tests.svh` differs
+  from every tag's, so sign-off's `lock` check fails in a checkout of a tag (`signoff lock` at `v1.7` gave LOCK
+  FAIL); the tags' other results stand as their records give them.
   `make frame` and `make equivalence-release13` take releases 1.0 and 1.3 by commit, so they run in a checkout
   without tags.
 
 Open and known weaknesses:
 
 - Stuck-at coverage misses the plan's 98% on its definition: 88.94% and 88.98% of the testable faults on release
-  1.7's two layouts with 1,800 s of test generation (r85; release 1.6's: 89.10% and 89.11%, r69), and 87.17% and
-  86.70% with the 600 s of `make signoff` (r77), since about 24,000 faults that the test generator proves untestable
+  1.7's two layouts with 1,800 s of test generation (r85; release 1.6's: 89.10% and 89.11%, r69), and 87.20% and
+  86.70% with the 600 s of `make signoff` (r95), since about 24,000 faults that the test generator proves untestable
   under the protocol count as testable. Most lie on the load-enable multiplexers in front of gated registers, which
   only a closed gate uses. Without them the figures are 98.50% and 98.86%. The full-size layout leaves 3,271 faults
   not detected against release 1.6's 1,966, not sorted by cause. `make stuck-at-target` fails, and stays as a
@@ -529,7 +543,7 @@ Open and known weaknesses:
   layout's 222 were drawn by full `drc` runs, each passing. The full-size layout's window (32,2) was drawn by none
   of 49 draws. Release 1.4's windows (29,5) and (29,6), which no earlier draw reached, were drawn on the new layout.
 - The derivative's power margins are thin: 0.27 and 0.29 mW under release 1.4's virus power (35.87 and 37.99 mW,
-  r77), and 0.18 and 0.19 mW under its typical power (15.90 and 17.42 mW, r78), 1.2% or less. The full-size layout's
+  r95), and 0.18 and 0.19 mW under its typical power (15.90 and 17.42 mW, r96), 1.2% or less. The full-size layout's
   typical power is 0.06 and 0.07 mW under the same figures.
 - The derivative's drop holds only for the bump phase that the integration notes give (columns half a pitch off the
   die's centre line). No other phase was analysed, and a grid centred on the die would land five columns only.
