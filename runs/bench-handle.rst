@@ -1,4 +1,4 @@
-bench-handle: the locked bench tests its handles alone (r92 to r96)
+bench-handle: the locked bench tests its handles alone (r92 to r97)
 ===================================================================
 
 The locked top-level testbench changed in two places of ``tb/cbe_tb_tests.svh``, with the same stimulus and checks:
@@ -35,6 +35,9 @@ Runs
      - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of ``dd7eb12`` without tags, beside the locked limits
    * - r96
      - ``make typical`` and ``make compact-typical`` in r95's clone, on its layouts
+   * - r97
+     - ``.ci/run`` with an empty ``HOME`` in a clone of ``2877c4a`` without tags, beside the locked limits: passed in
+       1,260 s, with sign-off's function checks passing in every group at both grades
 
 r92: the clone where the fault showed
 -------------------------------------

@@ -858,3 +858,12 @@ named in the last column gives the paths, cause and fix.
      - 0
      - as r95
      - ``bench-handle``
+   * - r97, ``.ci/run`` with an empty ``HOME`` in a clone of ``2877c4a`` without tags
+     - passed in 1,260 s
+     - as r95
+     - 0
+     - as r95
+     - 0
+     - 0
+     - as r95
+     - ``bench-handle``

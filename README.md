@@ -121,7 +121,8 @@ The other runs of this design:
   at the same path, lock, design, bench, coverage and mutants passed at both grades. A probe translated both benches
   into build folders of 30 to 130 characters: the old one lost the short circuit in 31 of 101, the new one tested
   the handle alone in all (record [runs/bench-handle.rst](runs/bench-handle.rst)).
-- `.ci/run` with an empty `HOME` in a clone of `dd7eb12` without tags (run r94) passed in 1,390 s, beside other runs.
+- `.ci/run` with an empty `HOME` in a clone of `dd7eb12` without tags (run r94) passed in 1,390 s, beside other runs,
+  and in a clone of `2877c4a` (run r97) in 1,260 s.
 - `make signoff SIGNOFF_FLAGS=--release` in a clone of the tag `v1.7` (`34726fc`) with no tags (run r80, 67
   minutes) gave the same four verdicts on the same DEF files with the bench of that tag, before the locked bench
   changed.
